@@ -1,0 +1,443 @@
+Agusan-EVB interface
+====================
+
+This page gives what is seen at the ports and in the registers of ``evb_top``
+and of its partition ``evb_part``. The testbench and the reference model are
+written from it, so every number that a check needs is here. The architecture
+behind it is in the plan (``doc/plan.rst``).
+
+There is one clock, ``clk`` at 136 MHz, and every port is sampled or driven
+on its rising edge. Cycle numbers below count rising edges.
+
+Block ports
+-----------
+
+=============== ===== ====== =======================================================
+Port            Dir   Width  Function
+=============== ===== ====== =======================================================
+``clk``         in    1      functional clock, 136 MHz (25 MHz in scan shift)
+``rst_n``       in    1      asynchronous reset, active low
+``scan_en``     in    1      scan shift enable, 0 in functional mode
+``test_mode``   in    1      test mode, bypasses the reset synchronizers, 0 in use
+``scan_in``     in    18     scan chain inputs (chains 0-15 in the partitions)
+``scan_out``    out   18     scan chain outputs, 0 in the RTL
+``link_data``   in    512    link n word on bits 16n+15:16n
+``link_k``      in    32     link n K flag on bit n
+``link_valid``  in    32     link n word strobe on bit n
+``out_data``    out   64     output word
+``out_valid``   out   1      output word valid
+``out_ready``   in    1      receiver ready
+``status_flags`` out  8      sticky error flags and state, see below
+=============== ===== ====== =======================================================
+
+Links
+-----
+
+A link delivers at most one word in any 9 cycles. A word with ``link_k`` low
+is data, and four data words make one 64-bit hit, the first word being bits
+63:48. A word with ``link_k`` high is a K word, with its code in bits 15:8
+and a payload in bits 7:0.
+
+======= ===============================================================
+Bits    Hit field
+======= ===============================================================
+63:44   time stamp, 20 bits in 50 ps bins, wraps every 2^20 bins
+43:34   source chip
+33:29   channel
+28:20   amplitude
+19      timeout flag, 1 for a timeout event
+18:8    reserved in hits, monitor data in timeout events
+7:0     CRC-8 over bits 63:8, polynomial 0x07, initial value 0, MSB first
+======= ===============================================================
+
+======== ========================= ============================================
+K code   Name                      Effect (link 0 only; idle on other links)
+======== ========================= ============================================
+0xBC     idle                      none
+0xC0     configuration address     payload is the register address
+0xC1     configuration data 0      payload is write data bits 7:0
+0xC2     configuration data 1      payload is write data bits 15:8
+0xC3     configuration data 2      payload is write data bits 23:16
+0xC4     configuration data 3      payload is write data bits 31:24, then the
+                                   write is made
+0xC8     status request            starts a status dump
+0xC9     counter clear             clears every counter and sticky flag
+other    (unassigned)              none
+======== ========================= ============================================
+
+Every K word, whatever its code and on every link, is a hit boundary. The
+write data bytes are held between writes, so a write that changes only the
+low byte can send the address, data 0 and data 3.
+
+Link front end
+~~~~~~~~~~~~~~
+
+Each link front end is either hunting or in sync. It hunts after reset,
+after its link is enabled, and after two consecutive CRC failures.
+
+While hunting it sends nothing. It collects groups of four data words:
+
+* A K word ends the current group, which is discarded, and the next data
+  word starts a group.
+* A group with a good CRC that started on the first data word after a K
+  word puts the link in sync, and the hit is delivered.
+* A group with a good CRC that follows directly on another group with a good
+  CRC puts the link in sync, and this second hit is delivered. The first is
+  discarded.
+* After a group with a bad CRC, the next data word is discarded, so that the
+  word alignment slides by one.
+
+Each discarded group, complete or partial, and each discarded single word
+counts one framing error.
+
+In sync, each group of four data words is a hit. A K word inside a hit
+discards the partial hit and counts one framing error, and the link stays in
+sync. A hit with a good CRC is delivered with its cable-delay offset added to
+its time stamp (modulo 2^20), and that corrected stamp becomes the link's
+last good stamp. A hit with a bad CRC counts one CRC error. If the previous
+hit of the link had a good CRC, the hit is delivered with its CRC error flag
+set and its time stamp replaced by the link's last good stamp. If the
+previous hit also failed, the hit is discarded and the link hunts again.
+
+A disabled link ignores its input, and a partial hit is discarded without a
+count.
+
+Merge order
+~~~~~~~~~~~
+
+Two time stamps ``a`` and ``b`` are compared modulo the wrap: ``a`` is older
+than ``b`` when ``(b - a) mod 2^20`` lies in 1 to 2^19 - 1. When the
+difference is 0 or exactly 2^19, the item of the lower link number goes first.
+Items are delivered oldest first. The merge of a group of links waits until
+every enabled link of the group holds an item, so an item is passed only when
+it is the oldest of all enabled links. A link that is disabled, by
+configuration or as silent, does not hold the merge.
+
+Every link must carry a timeout event at least once every 262,144 bins (a
+quarter wrap, about 1,783 cycles at 136 MHz). The design keeps every item
+within half a wrap of every other by the silent-link limit and the stall
+bound below.
+
+Full queues
+~~~~~~~~~~~
+
+Each link has a queue of 32 hits and a head buffer of ``HEAD_DEPTH`` hits. A
+delivered hit that finds both full waits in its front end until a queue slot
+frees. If the link's next hit is complete before that, the waiting hit is
+dropped and counted, and the new hit waits in its place.
+
+Silent links
+~~~~~~~~~~~~
+
+A silent-link timer runs for each enabled link in steps of 16 cycles. It
+restarts whenever the link delivers an item, good or CRC-flagged, and when
+the link is enabled. When it reaches ``SILENT_LIMIT`` steps, the link is
+disabled by hardware: its enable bit clears, its silent flag sets, and its
+silent count increases. The timer steps whether or not the rest of the
+partition is busy. Writing ``LINK_ENABLE`` enables the link again, and the
+link then hunts.
+
+Disabling a link, by a write or as silent, flushes its waiting hit, queue and
+head buffer. The drop count increases by the number of hits flushed. Hits of
+the link already in the merge tree are delivered.
+
+Epoch and late items
+~~~~~~~~~~~~~~~~~~~~
+
+The merged stream carries a 28-bit epoch that counts the wraps of the time
+stamp, giving a 48-bit time ``{epoch, stamp}``. The reference is the time
+stamp of the newest item that was neither late nor CRC-flagged, including
+timeout events that were later dropped. After reset there is no reference,
+and the first item is never late.
+
+* An item older than the reference is late. Its epoch is the current one, or
+  the one before if its stamp is numerically above the reference.
+* Any other item is on time. If its stamp is numerically below the reference
+  the time has wrapped and its epoch is the current one plus one; otherwise it
+  is the current one. An on-time item without a CRC error becomes the
+  reference and, if it wrapped, increments the epoch.
+
+A write to ``EPOCH_PRESET`` sets the epoch count and keeps the reference.
+
+Windows
+~~~~~~~
+
+The output is framed in windows of 2^k bins, aligned to the 48-bit time, so
+window ``n`` covers ``n * 2^k`` to ``(n+1) * 2^k - 1``. The framer keeps the
+current window's start time and its k, and whether it is open (its header
+sent and its trailer not yet). A new ``WINDOW_K`` takes effect when the next
+window starts.
+
+An item is at or past the end of the current window when
+``(time - (start + 2^k)) mod 2^48`` is below 2^47. Items are taken in merge
+order:
+
+1. An on-time item at or past the end of the current window, or the first
+   item after reset, starts a new window. If the current window is open, its
+   trailer is written. The new window takes the k in ``WINDOW_K`` and the
+   start ``time`` with its low k bits cleared.
+2. A timeout event that is on time and has no CRC error is forwarded only if
+   its time is at least ``TIMEOUT_GAP`` x 1,024 bins after the last forwarded
+   on-time item; otherwise it is dropped and counted. A dropped event still
+   moves the reference and can close a window by rule 1, but it opens none.
+3. Any other item (a hit, a forwarded timeout event, a late item, a CRC-flagged
+   item) is written into the current window. If the window is not open, its
+   header is written first. Late timeout events are dropped and counted.
+
+So an item can produce up to three words (trailer, header, item) and they are
+written in consecutive cycles when the output FIFO has room. Empty windows
+produce no words.
+
+Back-pressure and discarding
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The output FIFO holds 256 words. It becomes congested when it is full, and
+stays congested until it holds 128 words or fewer. A stall counter counts
+cycles while it is congested and clears otherwise. When the counter reaches
+``STALL_BOUND``, discarding starts:
+
+* The framer takes one merged item a cycle and keeps its epoch, reference and
+  window state up to date, but writes nothing.
+* If a window was open when discarding started, its trailer is held, with the
+  truncated flag set and the count of items written so far.
+* Every discarded item counts one, and every window start passed while
+  discarding counts one discarded window.
+
+Discarding ends when the FIFO holds 128 words or fewer. The held trailer is
+then written first. Items stay discarded until the next window start, whose
+header carries the loss flag. So a receiver sees each window either whole, or
+cut off by a trailer with the truncated flag, and knows from the loss flag
+that windows were missing before a header.
+
+Status words
+~~~~~~~~~~~~
+
+A status request on link 0 starts a dump of 138 status words: the 33
+registers of each partition (addresses 0x00 to 0x20, partitions 0 to 3), then
+the six top registers. A request during a dump is ignored. Status words take
+only cycles in which the framer has no word to write, so they never delay a
+hit.
+
+Output words
+------------
+
+A word transfers in each cycle in which ``out_valid`` and ``out_ready`` are
+both high. While ``out_valid`` is high and ``out_ready`` low, ``out_data``
+holds. ``out_data`` changes only when a new word is presented, so while
+``out_valid`` is low it keeps the last word sent (0 after reset). Bits 63:62
+give the word type.
+
+Hit (type 00):
+
+======= ================================================================
+Bits    Field
+======= ================================================================
+63:62   00
+61      late
+60      CRC error
+59:55   link, 0 to 31
+54:25   time, bits 29:0 of the 48-bit time
+24:15   source chip
+14:10   channel (hit) or monitor data bits 10:6 (timeout event)
+9:1     amplitude (hit), or monitor data bits 5:0 then 000 (timeout event)
+0       timeout event
+======= ================================================================
+
+Header (type 01):
+
+======= ================================================================
+Bits    Field
+======= ================================================================
+63:62   01
+61      loss: items were discarded since the previous header
+60:56   k of this window
+55:48   0
+47:0    window start time
+======= ================================================================
+
+Trailer (type 10):
+
+======= ================================================================
+Bits    Field
+======= ================================================================
+63:62   10
+61      truncated: items of this window were discarded
+60:56   k of this window
+55:52   0
+51:36   items written in this window, saturating at 65,535
+35:0    window number (start time shifted right by k), bits 35:0
+======= ================================================================
+
+Status (type 11):
+
+======= ================================================================
+Bits    Field
+======= ================================================================
+63:62   11
+61:59   source: 0 to 3 for a partition, 4 for the top
+58:56   0
+55:48   register address
+47:40   request number, counting status requests modulo 256
+39:32   0
+31:0    register value
+======= ================================================================
+
+Status flags
+------------
+
+All flags are registered. Sticky flags clear on a counter clear.
+
+===== ============ ==============================================================
+Bit   Name         Meaning
+===== ============ ==============================================================
+0     silent       a link was disabled as silent (sticky)
+1     crc          a CRC error was counted (sticky)
+2     framing      a framing error was counted (sticky)
+3     drop         a hit was dropped at a full queue or flushed (sticky)
+4     loss         items were discarded under back-pressure (sticky)
+5     late         a late item was sent (sticky)
+6     discarding   the framer is discarding now
+7     dump         a status dump is running now
+===== ============ ==============================================================
+
+Configuration registers
+-----------------------
+
+Writes come from link 0 K words. Addresses not in the table are ignored.
+
+========= ================ ====== ========= ===================================
+Address   Name             Bits   Reset     Function
+========= ================ ====== ========= ===================================
+0x00-0x1F ``LINK_OFFSET``  19:0   0         cable-delay offset of link n
+0x20-0x23 ``LINK_ENABLE``  7:0    0xFF      link enables of partition p (bit i
+                                            is link 8p+i)
+0x24      ``SILENT_LIMIT`` 7:0    150       silent-link limit in steps of 16
+                                            cycles, 0 turns it off
+0x30      ``WINDOW_K``     4:0    12        window size 2^k bins, k clamped to
+                                            12-20
+0x31      ``STALL_BOUND``  15:0   1024      stall bound in cycles
+0x32      ``TIMEOUT_GAP``  15:0   64        timeout forwarding gap in units of
+                                            1,024 bins
+0x33      ``EPOCH_PRESET`` 27:0   (none)    sets the epoch count
+========= ================ ====== ========= ===================================
+
+Status registers
+----------------
+
+Each counter is 16 bits wide, saturates at 65,535 and clears on a counter
+clear. Partition registers (source 0 to 3) are, for local link ``i`` of the
+partition (link 8p+i):
+
+========== ===================================================================
+Address    Value
+========== ===================================================================
+4i+0       drop count: hits dropped at a full queue or flushed
+4i+1       CRC error count
+4i+2       framing error count
+4i+3       silent count: hardware disables
+0x20       bits 7:0 link enables, 15:8 links in sync, 23:16 silent flags
+========== ===================================================================
+
+Top registers (source 4):
+
+========== ===================================================================
+Address    Value
+========== ===================================================================
+0          late items sent
+1          CRC-flagged items sent
+2          timeout events dropped
+3          windows discarded
+4          items discarded
+5          epoch count, bits 27:0
+========== ===================================================================
+
+Requests that meet
+------------------
+
+* Equal time stamps, and stamps exactly half a wrap apart: the lower link
+  goes first.
+* A configuration write and a status read of one register in one cycle: the
+  read returns the value before the write.
+* A counter increment and a counter clear in one cycle: the clear wins.
+* A counter increment and a status read in one cycle: the read returns the
+  value before the increment.
+* A status request and a counter clear on link 0 are K words, so they cannot
+  meet. A clear during a dump clears counters not yet read.
+* SRAM port A and port B on one slot: never in one cycle. A queue or FIFO
+  slot is written no earlier than the cycle after it was read, and read no
+  earlier than the cycle after it was written.
+* A full queue with a free head entry: the hit waits in its front end, as
+  under Full queues. It is never written over a slot still to be read.
+* A link disabled while a hit is assembled: the partial hit is discarded
+  without a count, and queued hits are flushed and counted.
+* A ``WINDOW_K`` write in the middle of a window: the open window keeps its
+  k, and the next window starts with the new one.
+* A silent-link timeout and a ``LINK_ENABLE`` write in one cycle: the write
+  wins, and the link is enabled with a fresh timer.
+
+Reset
+-----
+
+``rst_n`` resets the whole block, the top and all four partitions, which each
+synchronize it on their own and may leave reset one cycle apart. Every
+register takes its reset value: configuration registers as above, counters
+and flags 0, front ends hunting, queues and buffers empty, no reference, no
+window, FIFO empty. While a level is in reset no port of it accepts or
+presents a transfer: ``out_valid`` is 0, link words are ignored, and in the
+partition ``strm_valid`` and ``strm_ready`` are 0. A link word in the first
+cycle after reset ends is taken.
+
+Partition ports
+---------------
+
+The partition ``evb_part`` holds links 8p to 8p+7 as local links 0 to 7 and
+does not know its index p.
+
+================== ===== ====== ===================================================
+Port               Dir   Width  Function
+================== ===== ====== ===================================================
+``clk``            in    1      clock
+``rst_n``          in    1      asynchronous reset, active low
+``scan_en``        in    1      scan shift enable
+``test_mode``      in    1      test mode
+``scan_in``        in    4      scan chain inputs
+``scan_out``       out   4      scan chain outputs, 0 in the RTL
+``link_data``      in    128    local link i word on bits 16i+15:16i
+``link_k``         in    8      K flags
+``link_valid``     in    8      word strobes
+``strm_data``      out   64     merged item
+``strm_valid``     out   1      item present
+``strm_ready``     in    1      credit from the top
+``strm_closed``    out   1      no link enabled and no item held
+``cfg_valid``      in    1      configuration write strobe
+``cfg_addr``       in    8      local configuration address
+``cfg_wdata``      in    32     write data
+``stat_valid``     in    1      status read strobe
+``stat_addr``      in    8      local status address
+``stat_data``      out   32     read data
+``stat_flags``     out   4      sticky silent, CRC, framing and drop flags
+================== ===== ====== ===================================================
+
+Every output is driven by a register, and every input is captured in a
+register before use.
+
+Stream: ``strm_valid`` is a push. The top takes every item presented. The
+partition presents an item in cycle t only if ``strm_ready`` was high in cycle
+t-2, and one item at most for each such cycle. The top keeps ``strm_ready`` high only
+while it can take every item that the partition may still send. The item is
+``{hit bits 63:8 with the corrected stamp, local link (3 bits), CRC error,
+4'b0}``. ``strm_data`` changes only when an item is presented, and keeps
+the last item while ``strm_valid`` is low.
+
+``strm_closed`` is high while every link of the partition is disabled and the
+partition holds no item. It may follow a change of state by a few cycles,
+which is safe because a newly enabled link needs at least 36 cycles for its
+first hit.
+
+Configuration: a write presented with ``cfg_valid`` in cycle t takes effect
+in cycle t+2. Local addresses: 0x00-0x07 link offsets, 0x08 link enables, 0x09
+silent limit, 0x0F counter clear (data ignored).
+
+Status: a read presented with ``stat_valid`` in cycle t shows the value on
+``stat_data`` from cycle t+2 until the next read. Local addresses are as in
+the partition status registers above.

@@ -1,0 +1,54 @@
+// Two-port 256x32 SRAM, port A writes and port B reads. Read data appears
+// after the clock edge that takes the read address and holds until the next
+// read.
+module evb_sram_2p (
+  input  logic        clk,
+  input  logic        write_enable,
+  input  logic [7:0]  write_addr,
+  input  logic [31:0] write_data,
+  input  logic        read_enable,
+  input  logic [7:0]  read_addr,
+  output logic [31:0] read_data
+);
+
+  // The macro has no conflict handling, so both ports on one word is a design fault.
+  assert property (@(posedge clk) !(write_enable && read_enable && write_addr == read_addr));
+
+  RM_IHPSG13_2P_256x32_c2_bm_bist u_macro (
+    .A_CLK(clk),
+    .A_MEN(write_enable),
+    .A_WEN(write_enable),
+    .A_REN(1'b0),
+    .A_ADDR(write_addr),
+    .A_DIN(write_data),
+    .A_DLY(1'b1),
+    .A_DOUT(),
+    .A_BM({32{1'b1}}),
+    .A_BIST_CLK(1'b0),
+    .A_BIST_EN(1'b0),
+    .A_BIST_MEN(1'b0),
+    .A_BIST_WEN(1'b0),
+    .A_BIST_REN(1'b0),
+    .A_BIST_ADDR(8'd0),
+    .A_BIST_DIN(32'd0),
+    .A_BIST_BM(32'd0),
+    .B_CLK(clk),
+    .B_MEN(read_enable),
+    .B_WEN(1'b0),
+    .B_REN(read_enable),
+    .B_ADDR(read_addr),
+    .B_DIN(32'd0),
+    .B_DLY(1'b1),
+    .B_DOUT(read_data),
+    .B_BM({32{1'b1}}),
+    .B_BIST_CLK(1'b0),
+    .B_BIST_EN(1'b0),
+    .B_BIST_MEN(1'b0),
+    .B_BIST_WEN(1'b0),
+    .B_BIST_REN(1'b0),
+    .B_BIST_ADDR(8'd0),
+    .B_BIST_DIN(32'd0),
+    .B_BIST_BM(32'd0)
+  );
+
+endmodule
