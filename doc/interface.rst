@@ -4,7 +4,7 @@ Agusan-EVB interface
 This page gives what is seen at the ports and in the registers of ``evb_top``
 and of its partition ``evb_part``. The testbench and the reference model are
 written from it, so every number that a check needs is here. The architecture
-behind it is in the plan (``doc/plan.rst``).
+behind it is in the :doc:`plan`.
 
 There is one clock, ``clk`` at 136 MHz, and every port is sampled or driven
 on its rising edge. Cycle numbers below count rising edges.
@@ -130,8 +130,8 @@ Silent links
 ~~~~~~~~~~~~
 
 A silent-link timer runs for each enabled link in steps of 16 cycles. It
-restarts whenever the link delivers an item, good or CRC-flagged, and when
-the link is enabled. When it reaches ``SILENT_LIMIT`` steps, the link is
+restarts at reset, whenever the link delivers an item, good or CRC-flagged,
+and when the link is enabled. When it reaches ``SILENT_LIMIT`` steps, the link is
 disabled by hardware: its enable bit clears, its silent flag sets, and its
 silent count increases. The timer steps whether or not the rest of the
 partition is busy. Writing ``LINK_ENABLE`` enables the link again, and the
@@ -177,8 +177,10 @@ order:
    trailer is written. The new window takes the k in ``WINDOW_K`` and the
    start ``time`` with its low k bits cleared.
 2. A timeout event that is on time and has no CRC error is forwarded only if
-   its time is at least ``TIMEOUT_GAP`` x 1,024 bins after the last forwarded
-   on-time item; otherwise it is dropped and counted. A dropped event still
+   its time is at least ``TIMEOUT_GAP`` x 1,024 bins after the last item
+   written that was neither late nor CRC-flagged (a hit or a forwarded timeout
+   event), or if no such item was written since reset. Otherwise it is
+   dropped and counted. A dropped event still
    moves the reference and can close a window by rule 1, but it opens none.
 3. Any other item (a hit, a forwarded timeout event, a late item, a CRC-flagged
    item) is written into the current window. If the window is not open, its
@@ -321,6 +323,10 @@ Address   Name             Bits   Reset     Function
 0x33      ``EPOCH_PRESET`` 27:0   (none)    sets the epoch count
 ========= ================ ====== ========= ===================================
 
+``SILENT_LIMIT`` x 16 and ``STALL_BOUND`` must each stay below half a wrap
+(3,567 cycles) for the merge order to hold. The reset values leave a margin
+of about 1,100 and 2,500 cycles.
+
 Status registers
 ----------------
 
@@ -383,9 +389,12 @@ synchronize it on their own and may leave reset one cycle apart. Every
 register takes its reset value: configuration registers as above, counters
 and flags 0, front ends hunting, queues and buffers empty, no reference, no
 window, FIFO empty. While a level is in reset no port of it accepts or
-presents a transfer: ``out_valid`` is 0, link words are ignored, and in the
-partition ``strm_valid`` and ``strm_ready`` are 0. A link word in the first
-cycle after reset ends is taken.
+presents a transfer. In the top, ``out_valid``, ``strm_ready`` and every
+``cfg_valid`` and ``stat_valid`` are 0, and the link 0 tap ignores words. In
+the partition, ``strm_valid`` is 0, link words are ignored, and the captured
+copy of ``strm_ready`` is held at 0. A link word in the first cycle after the
+reset of its partition ends is taken, and a link 0 K word in the first cycle
+after the top's reset ends is decoded.
 
 Partition ports
 ---------------

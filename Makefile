@@ -1,0 +1,42 @@
+# Agusan-EVB build. Tool invocations live in tools/; see tools/README.rst.
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := all
+
+BUILD := build
+SIGNOFF := signoff
+LEVELS := evb_part evb_top
+
+include tools/tools.mk
+include tools/pnr.mk
+include flow/flow.mk
+include model/model.mk
+
+$(BUILD):
+	mkdir -p $(BUILD)
+
+# function checks on the RTL: lock, design description, testbench, mutants
+.PHONY: bench
+bench: | $(BUILD)
+	$(SIGNOFF) lock
+	$(SIGNOFF) run signoff/evb_top.toml --only lock,design,bench,mutants
+	$(SIGNOFF) run signoff/evb_part.toml --only lock,design,bench,mutants
+
+# constraints and taps before routing, on each level's placed DEF
+.PHONY: early-part early-top
+early-part: place-part
+	$(SIGNOFF) run signoff/evb_part.toml --early $(BUILD)/evb_part/place/evb_part.def
+
+early-top: place-top
+	$(SIGNOFF) run signoff/evb_top.toml --early $(BUILD)/evb_top/place/evb_top.def
+
+# what CI runs on every landing
+.PHONY: ci
+ci: bench place-part eqcheck-part early-part early-top floorplan-check
+
+.PHONY: all
+all: place-part place-top
+
+.PHONY: clean
+clean:
+	rm -rf $(BUILD)/evb_part $(BUILD)/evb_top $(BUILD)/signoff

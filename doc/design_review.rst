@@ -1,0 +1,188 @@
+Design review
+=============
+
+The plan was reviewed before design work started by reviewers who had no
+part in it and were given only the requirements and the plan. They worked
+concrete cases through it (area and pin counts, budgets across the boundary
+and the corners, the clock and power plans, the hazards of the design) and
+reported only faults that they could show with a failing case. The plan was
+then fixed. R1 to R12 come from the review of the first plan, and S1 to
+S5 from a second reading of the revised plan against the requirements.
+:doc:`plan` and :doc:`interface` hold the fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix in the specification
+     - Covered by
+   * - R1
+     - All links at peak and ``out_ready`` low for 6,000 cycles. The queues
+       fill and drop, and after release the fresh items are more than half a
+       wrap newer than the stale heads, so they compare as older, go out
+       first flagged late, and leave the epoch one wrap short. A silent link
+       that the merge waits on does the same after about 4,800 cycles.
+     - high
+     - The stall is bounded by ``STALL_BOUND`` (1,024 cycles), after which
+       the framer discards whole windows at full rate with a count and a
+       loss flag. A link silent for ``SILENT_LIMIT`` (2,400 cycles) is
+       disabled by hardware with a flag and a count.
+     - ``stall``, ``silent``
+   * - R2
+     - Back-to-back hits on link 9 with no K word between them, and reset
+       ends between the first and second word of a hit. Every later group of
+       four is misaligned and carries another hit's fields as its stamp. A
+       link enable in traffic or one lost word does the same.
+     - high
+     - The front end hunts after reset, enable or two CRC failures in a row,
+       sliding one word after a bad group or taking a K word as a boundary,
+       and sends nothing until it is in sync.
+     - ``framing``, ``reset``
+   * - R3
+     - Stamp bit 18 flipped on one hit of link 12. The hit is merged on the
+       corrupt stamp, holds the head for about 1,783 cycles, good hits are
+       dropped and those behind it go out late. With bit 19 flipped the
+       difference is exactly 2^19 and the order is undefined.
+     - high
+     - A CRC-failed hit in sync keeps its flag and takes the link's last
+       good stamp. Only items that are neither late nor CRC-flagged move the
+       epoch. At a difference of 0 or exactly 2^19 the lower link goes first.
+     - ``crc``, the time-order model
+   * - R4
+     - In ``u_part0`` all eight links complete a hit in one cycle, and link
+       0 holds the oldest hit but is last in the round robin of the shared
+       queue writer. Its latency is 24 cycles against a limit of 21.
+     - high
+     - A link whose queue is empty loads its own head buffer directly, and
+       only SRAM writes share the round robin.
+     - ``latency``
+   * - R5
+     - The stream ready is registered on both sides, so an entry freed in
+       the top comes back four cycles later. A one-entry receiver passes one
+       item in four cycles from a partition whose hits are the oldest.
+     - high
+     - ``evb_strm_in`` is a FIFO of four entries, the depth of the round
+       trip, with ready from free entries counted ahead and a bypass when
+       empty.
+     - ``burst``, ``workload``
+   * - R6
+     - After power-up all links are idle and every coarse gate is off. A
+       configuration write to ``u_part1`` meets a capture register behind the
+       stopped gate and is lost, status reads return stale values, and a
+       sleeping partition misses the top's ready.
+     - high
+     - Port-capture registers sit outside the coarse gate on valid-gated
+       branches, and their valids open the gate. A partly assembled hit keeps
+       it open, and status reads have their own ``stat_valid`` strobe.
+     - ``config``, ``idle``, ``latency``
+   * - R7
+     - At a time of 2^36 bins with k = 12 the host sets k = 16. The next
+       item's window number lies below the open one, and no window starts for
+       about 51 s. The 48-bit wrap breaks the same test.
+     - medium
+     - The framer keeps the open window's end time and k, applies a new k at
+       the next window start, puts k in each header and compares modulo
+       2^48.
+     - ``config``, ``wrap``
+   * - R8
+     - A status request at peak. If the 138 status words go out as a block,
+       the oldest hit arriving during the dump leaves about 150 cycles after
+       its last word.
+     - medium
+     - Status words take only cycles in which the framer has nothing to
+       write, and the latency budget holds one cycle for a status word in
+       the output stage (18 of 21).
+     - ``latency``
+   * - R9
+     - The outline came from synthesized area at 52%. Tree and repair cells
+       add 15 to 20%, which puts the placed partition at 60 to 62%, or over
+       70% if the count was taken before the scan swap.
+     - medium
+     - The outline is sized from the scan-swapped area times the growth
+       measured through the clock tree, over 0.52, plus the SRAMs (first
+       estimate 1,460 x 780 um). Sign-off's utilization with the SRAMs is
+       reported beside it.
+     - floorplan check in CI (utilization of the placed and post-tree
+       partition)
+   * - R10
+     - A FIFO SRAM turned to face the centre does not fit the 280 um spine.
+       Lying east to west, its Metal4 supply stripes run parallel to
+       TopMetal1 and no grid layer crosses them.
+     - medium
+     - The FIFO SRAMs lie east to west with the pin edge toward the spine's
+       midline and a strip for the capture registers. TopMetal1 straps are
+       laid over their supply stripes.
+     - top sign-off checks macros, grid and ir
+   * - R11
+     - Link 2 has a full queue and one free head entry after a pop. Its next
+       hit is neither dropped nor bypassed and is written over the slot still
+       waiting to be read, or meets that read in the same cycle.
+     - medium
+     - The hit waits in its front end until a slot frees and is dropped with
+       a count only if the next hit completes first. A slot is written no
+       earlier than the cycle after its read, and read no earlier than the
+       cycle after its write.
+     - ``overflow``, the assertion in ``evb_sram_2p``
+   * - R12
+     - At k = 12 a window is 27.9 cycles, so header and trailer take one
+       word in 13.9 cycles and the peak load is 0.961 words a cycle, not the
+       figure in the plan.
+     - low
+     - The figure is corrected. The header and trailer pair is written in
+       two cycles with no bubble, and status words and forwarded timeout
+       events take only free slots.
+     - ``workload`` (``lost_hits`` 0 at k = 12)
+   * - S1
+     - A quiet module after reset, with only idle words and timeout events
+       1,783 cycles apart. Two good hits in a row come only near cycle 3,566,
+       so the hunting link is disabled as silent at cycle 2,400, and again
+       after each enable.
+     - high
+     - A good hit that starts on the first data word after a K word puts
+       the link in sync and is delivered. The two-hit rule remains for
+       streams without K words.
+     - ``idle``
+   * - S2
+     - All eight links of ``u_part2`` go silent and are disabled one by
+       one. The top merge may skip a partition only when all its links are
+       disabled, but no partition output tells it so, and the block hangs.
+       The silent status flag has no source either.
+     - high
+     - The partition drives ``strm_closed`` (no link enabled and no item
+       held) and ``stat_flags``, both registered and captured in the top
+       outside its coarse gate.
+     - ``silent``
+   * - S3
+     - Link 3 dies in a quiet module while the other links send aligned
+       timeout events. The coarse gate is open about 35 cycles in each
+       1,783, the timers behind it reach 2,400 only after about 17 wraps,
+       and with all eight links dead they stop.
+     - high
+     - The silent-link prescaler runs on an ungated branch, and its tick
+       opens the coarse gate for the cycle in which the timers step.
+     - ``silent``
+   * - S4
+     - ``out_ready`` is high one cycle in 200 at peak. No single stall
+       reaches 1,024 cycles, the merge advances one item per 200 cycles, and
+       successive hits in a queue end up about 6,400 cycles apart.
+     - high
+     - The FIFO is congested from full until it holds 128 words, the stall
+       count runs through the whole congestion, and discarding ends only at
+       128 words.
+     - ``stall``
+   * - S5
+     - Window n has its header and ten hits written when the FIFO fills and
+       discarding starts. Its trailer is either missing, leaving a header
+       inside an open window, or written late, making a cut window look
+       whole.
+     - medium
+     - The trailer is held with the truncated flag and the count written so
+       far, and it is written first when room returns. Output resumes at the
+       next window start, whose header carries the loss flag.
+     - ``stall``
+
+A later change of the architecture gets the same review, and its findings
+are added to this table.

@@ -1,0 +1,835 @@
+Agusan-EVB design plan
+======================
+
+Agusan-EVB is the event builder of a 32-link hit concentrator for
+time-of-flight PET detector modules. It takes hits from 32 decoded serial
+links, merges them into one stream ordered by time stamp, extends the time
+stamp to 48 bits, frames the stream in fixed time windows and sends it out as
+64-bit words on a valid/ready port. It is built in IHP SG13G2 for a single
+clock of 136 MHz (7.35 ns).
+
+The block top ``evb_top`` holds four hardened copies ``u_part0`` to
+``u_part3`` of the eight-link partition ``evb_part``, the top merge, the
+framer and the output FIFO. It uses ten two-port 256x32 SRAMs
+(``RM_IHPSG13_2P_256x32_c2_bm_bist``), two in each partition for the link
+queues and two in the top for the output FIFO.
+
+Ports, word formats, registers and the rules that the testbench checks are
+specified in :doc:`interface` and are not repeated here.
+
+Operation
+---------
+
+Hits and time order
+~~~~~~~~~~~~~~~~~~~
+
+Each link delivers at most one 16-bit word in 9 cycles, with a K flag and a
+valid strobe. Four data words make a 64-bit hit that holds a 20-bit time stamp
+in 50 ps bins, the source chip and channel, a 9-bit amplitude, a timeout flag
+and a CRC-8. K words separate hits and carry idle, configuration and status
+codes. The field layout and the K codes are in :doc:`interface` (Links).
+
+The sorting follows the daisy-chain scheme of "PETAT - An ASIC for Simple and
+Efficient Readout of Large PET Scanners", section "Time Sorted Daisy Chain
+Readout", subsection "Implementation". Every link is already sorted by time,
+so the oldest hit of the block is always at the head of one link, and the
+merge only compares the link heads. It has to wait until every enabled link
+holds a head, because an empty link could still deliver an older hit. To keep
+a quiet link from holding the merge, each upstream chip sends a timeout event
+(a hit with the timeout flag and a correct stamp) at least once per quarter of
+the wrap.
+
+The 20-bit stamp wraps after 52.43 us, and two stamps are compared modulo the
+wrap. Stamp ``a`` is older than ``b`` when ``(b - a) mod 2^20`` lies in 1 to
+2^19 - 1, and at a difference of 0 or exactly 2^19 the lower link number goes
+first. The compare is only right while all items in the design lie within
+half a wrap of each other, and each wait in the design is bounded well inside
+that. The figures are:
+
+====================================================== ==============
+Interval                                                Cycles
+====================================================== ==============
+wrap, 2^20 bins of 50 ps                                7,133
+half wrap, the limit of the modulo compare              3,567
+timeout event spacing, a quarter wrap                   1,783
+silent-link limit (default, 150 steps of 16 cycles)     2,400
+stall bound (default)                                   1,024
+====================================================== ==============
+
+The silent-link limit lies 617 cycles above the timeout spacing and 1,167
+cycles below half a wrap.
+
+Link front end
+~~~~~~~~~~~~~~
+
+The front end of a link assembles words into hits, checks the CRC and adds
+the cable-delay offset of the link to the stamp, modulo 2^20. After reset, after
+the link is enabled, and after two consecutive CRC failures it hunts for the
+hit boundary and sends nothing. A good hit that starts on the first data word
+after a K word puts it in sync at once and is delivered. Without K words it
+needs two good hits in a row, and after a bad group it slides its alignment by
+one word. The single-hit rule matters in quiet modules. There a link sees
+only idle words and a timeout event every 1,783 cycles, and each event follows
+an idle K word. The link is therefore in sync with its first event, at about
+cycle 1,810 after reset at the latest, which is about 590 cycles inside the
+2,400-cycle silent-link limit. A two-hit rule would need about 3,570 cycles
+and the link would be disabled as silent before it ever joined.
+
+In sync, a hit that fails its CRC keeps its flag but takes the link's last
+good stamp. A corrupt stamp thus cannot hold the merge, flag its neighbours
+as late or move the epoch. The exact hunting and sync rules are in
+:doc:`interface` (Link front end).
+
+Merge, epoch and windows
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each partition merges its eight links in a binary tree and sends one sorted
+stream to the top, which merges the four streams the same way. The merged
+stream then gets a 28-bit epoch that counts the wraps of the stamp, giving a
+48-bit time, as the subsection "FPGA Data Processing Concept" of the same
+paper proposes for the first processing step behind the links. Because the
+stream is sorted and timeout events guarantee items in each quarter wrap, no
+wrap can be missed. The epoch reference moves only with items that are
+neither late nor CRC-flagged. A hit older than the last item sent is flagged
+late and sent in the current window.
+
+The framer cuts the stream into windows of 2^k bins (k = 12 to 20), aligned
+to the 48-bit time. It writes a header before the first item of a window and
+a trailer when an item at or past the window's end arrives, and empty windows
+produce no words. It keeps the start time and k of the open window, and a new
+k takes effect at the next window start. It compares modulo 2^48, and the
+48-bit wrap after 3.9 hours passes without a gap. Timeout events have done
+their job once they are merged, and the framer forwards one only when no item
+has been sent for ``TIMEOUT_GAP`` x 1,024 bins (446 cycles by default). The
+rest are dropped and counted. Status words from a status request go into the
+output only in cycles in which the framer has nothing to write. Window rules
+and word formats are in :doc:`interface` (Windows, Output words).
+
+Units and pipeline
+------------------
+
+Partition
+~~~~~~~~~
+
+The partition ``evb_part`` holds local links 0 to 7. Units marked as shared
+serve all eight links.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 72
+
+   * - Module
+     - Count
+     - Function
+   * - ``evb_link_rx``
+     - 8
+     - Input register, K-word handling, hunting, word assembly, incremental
+       CRC-8 check, cable-delay offset (a 20-bit register added modulo 2^20)
+       and one waiting hit for a full queue.
+   * - ``evb_queue_wr``
+     - shared
+     - Round-robin write of completed hits into the link queues on SRAM port
+       A. A hit whose queue is empty and has no refill in flight goes straight
+       into its own head buffer, outside the round robin.
+   * - ``evb_queue_mem``
+     - shared
+     - Eight queues of 32 hits in two ``evb_sram_2p``, bits 63:32 in one and
+       31:0 in the other, at address {link, slot}.
+   * - ``evb_refill``
+     - shared
+     - One SRAM read a cycle on port B, into the head buffer with the most
+       free entries, with the capture register at the SRAM pins.
+   * - ``evb_head_buf``
+     - 8
+     - ``HEAD_DEPTH`` entries of one item each, in flops.
+   * - ``evb_merge_node``
+     - 7
+     - Binary 8-to-1 tree of three levels, each node with a two-entry output
+       buffer.
+   * - ``evb_part_regs``
+     - shared
+     - Link offsets, link enables, silent-link limit, the silent-link timers
+       and their prescaler, the per-link counters and the status read port.
+   * - ``evb_part``
+     - 1
+     - Partition top, with the output register of the stream, the coarse
+       clock gate and the reset synchronizer.
+
+Top
+~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 72
+
+   * - Module
+     - Count
+     - Function
+   * - ``evb_strm_in``
+     - 4
+     - Receiver of one partition stream, a FIFO of four entries with a bypass
+       when empty. It drives ``strm_ready`` from its free entries counted
+       ahead and adds the partition index to the link number.
+   * - ``evb_merge_node``
+     - 3
+     - 4-to-1 tree of two levels, the same node as in the partition.
+   * - ``evb_epoch``
+     - 1
+     - 28-bit epoch and reference, 48-bit time, late flag.
+   * - ``evb_framer``
+     - 1
+     - Windows, header and trailer, timeout-event removal, stall count and
+       whole-window discard.
+   * - ``evb_out_fifo``
+     - 1
+     - 256 words of 64 bits in two ``evb_sram_2p``, a flop bypass when empty
+       and a read prefetch.
+   * - ``evb_out_stage``
+     - 1
+     - Two register stages from the spine to the south pins.
+   * - ``evb_cfg``
+     - 1
+     - Decodes the K words tapped from link 0, holds the top registers
+       (including ``EPOCH_PRESET``) and drives the configuration bus with one
+       ``cfg_valid`` for each partition.
+   * - ``evb_status``
+     - 1
+     - Reads all counters on a status request, inserts status words into free
+       output slots and drives ``status_flags``.
+   * - ``evb_top``
+     - 1
+     - Block top, with the coarse clock gate of the spine and the reset
+       synchronizer.
+
+Wrappers
+~~~~~~~~
+
+Three wrappers hold the only library cells that the RTL names.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Module
+     - Contents
+   * - ``evb_sram_2p``
+     - ``RM_IHPSG13_2P_256x32_c2_bm_bist`` with port A for writes and port B
+       for reads. BIST inputs are tied off, ``A_DLY`` and ``B_DLY`` tied to
+       1, the bit masks set to all ones and ``MEN`` gated by the access. An
+       assertion checks that the two ports never address one word in one
+       cycle.
+   * - ``evb_clock_gate``
+     - ``sg13g2_slgcp_1`` with its test enable on ``scan_en``.
+   * - ``evb_reset_sync``
+     - Two flops that assert with ``rst_n`` and release two edges after it
+       rises, bypassed by ``test_mode``.
+
+Merge node
+~~~~~~~~~~
+
+A node compares the heads of its two children, moves the older one into its
+two-entry output buffer and pops that child, all in one cycle. It moves in
+every cycle in which its second entry is empty and each child either holds a
+head or is closed. The left child carries the lower link numbers, and a tie
+goes left. A node is closed when both children are closed and its buffer
+is empty, and a closed child never blocks. In the partition a head buffer
+counts as closed while its link is disabled, and in the top a receiver counts
+as closed while ``strm_closed`` of its partition is high and the receiver is
+empty.
+
+Compare, select and pop form a loop that must close in one cycle at the
+output rate. We build the move decision from registered state only, namely the
+children's valid, closed and head registers and the node's own occupancy, and
+never from the parent's pop in the same cycle. Were it otherwise, a pop at
+the top root would ripple through all five levels and across the partition
+boundary within one cycle. As it is, the loop stays inside one node (a 20-bit
+subtract, the select of one item and the pop to the child). The second buffer
+entry takes the item moved while the parent has not yet popped the first. A
+node that is popped in each cycle still passes one item a cycle.
+
+Partition stream
+~~~~~~~~~~~~~~~~
+
+The stream from partition to top is a push paced by credits, where
+``strm_ready`` high in a cycle grants one item. All ``strm_`` signals are registered on both sides of the boundary. The path across it is
+then one register-to-register cycle in all four copies, whatever its wire
+length and orientation. The partition presents an item in cycle t only
+if ``strm_ready`` was high in cycle t-2, and the top keeps ``strm_ready`` high
+only while it can take every item the partition may still send
+(:doc:`interface`, Partition ports).
+
+An entry that the top frees comes back as follows:
+
+===== ====================================================================
+Cycle Event
+===== ====================================================================
+0     The top merge node pops the head entry of the receiver.
+1     The ``strm_ready`` register of the top is high at the pin.
+2     The capture register in the partition holds the ready, and its root node
+      is popped into the output register.
+3     The item is on ``strm_data`` with ``strm_valid``.
+4     The capture register in the top holds the item, and the top node can take
+      it through the bypass.
+===== ====================================================================
+
+An entry therefore turns round in four cycles, and a receiver of n entries
+can pass at most n/4 items a cycle from one partition. A partition sends at
+most 2 hits in 9 cycles on average, but when its hits are the oldest it must
+send one a cycle for a long run. With four entries the top node can pop in
+each cycle, and the burst run checks this.
+
+Latency
+~~~~~~~
+
+Latency is counted from the cycle in which the last word of a hit is at the
+link pins to the cycle in which the hit is on ``out_data`` with
+``out_valid``. The case is the oldest hit while every other enabled link
+holds a head and ``out_ready`` is high.
+
+======================================================== ======
+Stage                                                    Cycles
+======================================================== ======
+link input register                                      1
+assembly, CRC check and offset                           1
+head buffer, loaded directly                             1
+partition merge, three levels                            3
+partition output register                                1
+top stream input                                         1
+top merge, two levels                                    2
+epoch and flags                                          1
+framer decision                                          1
+trailer and header ahead of the hit (worst case)         2
+status word already in the output stage (worst case)     1
+output FIFO bypass                                       1
+output stage                                             2
+total                                                    18
+======================================================== ======
+
+The limit is 21 cycles, which leaves 3 cycles of margin. The direct load of
+the head buffer is what keeps the shared queue writer off this path. If the
+hit went through the round robin, all eight links of a partition completing
+in one cycle would add up to seven cycles. Status words cost at most the one
+cycle in the table because they only take free slots.
+
+Throughput
+~~~~~~~~~~
+
+The peak input is 32 links each sending 4 words in 36 cycles, which is 8
+hits in 9 cycles. Every hit becomes one output word, and the windows add a
+header and a trailer.
+
+=============================================== ========================
+Quantity                                        Value
+=============================================== ========================
+peak input, 32 links x 1 hit / 36 cycles        0.889 words a cycle
+window at k = 12, 4,096 x 50 ps = 204.8 ns      27.9 cycles
+header and trailer, 2 words per window          0.072 words a cycle
+                                                (one in 13.9 cycles)
+peak output load, 0.889 + 0.072                 0.961 words a cycle
+free slots at peak                              0.039 words a cycle
+one partition, average                          0.222 hits a cycle
+one partition, in a burst                       1 item a cycle
+=============================================== ========================
+
+The output carries one word a cycle, and the margin at the smallest window is
+3.9%. The framer writes a header and trailer pair in two cycles with no
+bubble. Status words and forwarded timeout events use only the free slots
+and do not add to the peak. A full status dump of 138 words takes about
+3,500 cycles at peak and about 140 cycles when the output is otherwise idle.
+Once the output FIFO holds a backlog, its prefetch lets it deliver one word a
+cycle.
+
+Refill and head depth
+~~~~~~~~~~~~~~~~~~~~~
+
+A refill takes four cycles from the pop of a head entry to the refilled entry
+(the refill choice, the SRAM read, the capture register and the load of the
+entry). A single link whose hits stay the oldest for a long run can therefore
+be popped ``HEAD_DEPTH`` times in four cycles.
+
+============ ==================================
+HEAD_DEPTH   Rate of a run from one link
+============ ==================================
+2            0.5 items a cycle
+3 (planned)  0.75 items a cycle
+4            1 item a cycle
+============ ==================================
+
+Refills of different links overlap in the SRAM read pipeline, and the
+aggregate rate of a partition does not depend on the depth. A run from one
+link is at most its 35 queued and buffered hits, and the receivers and the
+output FIFO absorb the slower pace. The depth therefore only sets the size,
+which is covered under Head buffer depth below.
+
+Memories
+--------
+
+All ten SRAMs are ``RM_IHPSG13_2P_256x32_c2_bm_bist``, 702.83 x 136.97 um
+with all pins on one long edge in Metal2, behind ``evb_sram_2p``. In the
+partition the 256 words hold eight queues of 32 hits, upper and lower half of
+each hit in the two macros. In the top they hold the 256 output words in the
+same way.
+
+The macro's clock-to-output at the slow corner is 5.25 to 5.33 ns over its
+load range, which leaves little of the cycle:
+
+=================================================== ==========
+Item                                                ns
+=================================================== ==========
+clock period                                        7.35
+clock-to-output, 5.33 ns with 5% OCV                5.60
+setup uncertainty                                   0.22
+setup of a scan flop (``sg13g2_sdfrbpq_1``)         0.32 to 0.49
+left for the wire to the capture register           1.0 to 1.2
+=================================================== ==========
+
+Read data must therefore go straight into a capture register that is placed
+at the macro's pin edge, with no logic in between. The macro has no conflict
+handling, and the controllers must not let the two ports meet on one word. A
+slot is written no earlier than the cycle after it was read, and read no
+earlier than the cycle after it was written. The assertion in the wrapper
+checks this in simulation.
+
+Errors and limits
+-----------------
+
+Silent and disabled links
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A disabled link is flushed and counted, and the merge stops waiting for it at
+once. An enabled link that delivers no item for ``SILENT_LIMIT`` steps of 16
+cycles (2,400 cycles by default) is disabled by hardware, with a sticky flag
+and a count. The timers step whether or not the rest of the partition is
+busy, because a quiet module is where a dead link is hardest to notice.
+
+When the last enabled link of a partition goes and the partition holds no
+item, it raises ``strm_closed``, and the top node stops waiting for that
+partition. Without this output a module that lost eight links would hang the
+top merge, since the enables live in the partition. A second partition
+output, ``stat_flags``, carries the sticky silent, CRC, framing and drop
+flags to the top, where they drive ``status_flags``. Both are registered and
+captured in the top outside its coarse clock gate.
+
+Full queues
+~~~~~~~~~~~
+
+A hit that finds its queue and head buffer full waits in its front end until
+a slot frees. It is dropped and counted only if the link's next hit completes
+first, and the newer hit waits in its place. This also covers a full queue
+with a free head entry, where a hit must not be written over a slot that is
+still to be read.
+
+Back-pressure and discarding
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The output FIFO is congested from the moment it is full until it has drained
+to 128 words, and the stall count runs for the whole congestion. A reader
+that takes a word only now and then therefore cannot keep the merge crawling
+without ever reaching the bound. At ``STALL_BOUND`` (1,024 cycles by default)
+the framer starts discarding. It takes one merged item a cycle, keeps its
+epoch, reference and window state, and writes nothing until the FIFO is back
+at 128 words. The merge runs at full rate again and the queues empty, before
+the items held in them fall half a wrap behind the links.
+
+The window that was open when discarding started gets an ending. Its trailer
+is held with the truncated flag and the count of the items written so far,
+and it is the first word written when room returns. Output then resumes at
+the next window start, and that header carries the loss flag. A receiver thus
+sees each window whole or cut off by a truncated trailer. The word formats
+and counters are in :doc:`interface` (Back-pressure and discarding).
+
+Reset
+-----
+
+``rst_n`` is asynchronous and active low, and it resets the whole block.
+Every register takes its reset value as listed in :doc:`interface` (Reset).
+After reset the front ends hunt, the queues, head buffers and output FIFO are
+empty, and there is no epoch reference and no open window. SRAM contents are
+not reset. They need none because no slot is read before it has been
+written.
+
+The top and each partition synchronize ``rst_n`` separately with
+``evb_reset_sync``, which asserts at once and releases two edges after the
+pin rises. When ``rst_n`` rises close to a clock edge, the synchronizers can
+resolve it differently and the levels leave reset one cycle apart. This is
+harmless because no port accepts or presents a transfer while the logic
+behind it is in reset. A partition in reset drives ``strm_valid`` low and
+holds its captured ``strm_ready``, ``cfg_valid`` and ``stat_valid`` low. A top
+in reset drives ``strm_ready``, ``cfg_valid``, ``stat_valid`` and ``out_valid``
+low. A grant that a partition still in reset cannot use is counted by the
+top as in flight for a few cycles and then as free again. Link words
+sent in the cycle in which the levels differ are lost at the level still in
+reset, like words sent during reset. The split only occurs when ``rst_n``
+rises close to a clock edge, and then no sender can tell which cycle is the
+first after reset either.
+
+Clocks and clock gating
+-----------------------
+
+There is one clock, ``clk``, at 136 MHz in mode ``func`` and 25 MHz in scan
+shift (mode ``shift``). Scan capture runs with ``scan_en`` low under the
+functional constraints.
+
+The block must meet an idle-power target. With only idle words and timeout
+events arriving, standard-cell power must be at most 15% of the power under
+sustained peak load, and the clock tree counts. We gate the clock at two
+levels:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 37 37
+
+   * - Branch
+     - Enabled by
+     - Clocks
+   * - ungated
+     - always
+     - The coarse gates, the port-capture gates and the silent-link
+       prescaler of each partition.
+   * - port capture
+     - the port's valid, or a change of level for a ready input
+     - In the partition the link input registers and the ``cfg_``,
+       ``stat_`` and ``strm_ready`` capture. In the top the capture of each
+       partition's ``strm_`` and ``stat_`` outputs, ``out_ready`` and the
+       link 0 tap.
+   * - coarse, one per partition and one for the spine
+     - the level has work, or a prescaler tick
+     - All other registers of the level.
+   * - fine
+     - a register group's enable
+     - Each register group, such as the assembly of one link, one head
+       entry, one node entry or a counter.
+
+A coarse gate is open while its level has work: a non-idle word captured, a
+partly assembled hit, a buffer or queue that will move, a transfer offered or
+accepted at one of its ports, or a configuration or status access pending.
+The port-capture registers sit outside the coarse gate because the valid that
+they capture is what opens it. A level thus always wakes for its neighbour,
+and a configuration write to a sleeping partition is not lost. The fine
+gates are not written by hand. Synthesis infers them from the register
+enables and uses the same gate cell with the same test enable.
+
+The silent-link prescaler of each partition counts 16 cycles on the ungated
+branch. Its tick opens the coarse gate for the one cycle in which the timers
+step. Were the prescaler behind the coarse gate, it would only count while
+other links keep the clock running, and in a quiet module a dead link would
+take many wraps to find, and with all eight links dead it would stop.
+
+All gates have their test enable on ``scan_en``, and all flops are clocked
+in shift.
+
+In idle traffic the ungated tree, the port-capture registers at the link word
+rate and the prescalers run all the time. A partition's coarse gate opens for
+about 35 cycles for each timeout event (the 27 cycles of its assembly and its
+passage to the head buffer and through the tree), and for one cycle in 16
+for the timers. With eight links each sending an event every 1,783 cycles it
+is open for about a fifth of the cycles (an estimate), and below it only the
+fine groups that move are clocked. The idle run gives the activity, and
+power analysis of the routed netlist with that activity and with the
+workload run's activity gives the ratio.
+
+Scan
+----
+
+Mux-D scan flops are swapped in after the floorplan and stitched in placement
+order. The scan ports are declared in the RTL with their outputs tied low.
+
+======================= ====================================================
+Item                    Value
+======================= ====================================================
+chains per partition    4, on ``scan_in[3:0]`` and ``scan_out[3:0]``
+chains in the top       2
+block scan ports        ``scan_in[17:0]``, ``scan_out[17:0]``, chains 0 to
+                        15 in the partitions (chain 4p + c), 16 and 17 in
+                        the top
+chain length            about 1,000 flops (4,100 flops per partition / 4)
+shift clock             25 MHz, so one load takes about 41 us
+======================= ====================================================
+
+No chain ends on the first stage of a reset synchronizer. That flop is
+cleared straight from the ``rst_n`` pin and captures an untimed level, and
+the last flop of a chain drives ``scan_out`` with no further stage to retime
+it.
+
+Floorplan
+---------
+
+Partition outline
+~~~~~~~~~~~~~~~~~
+
+The partition is a rectangle sized for 52% utilization. Utilization here is
+standard-cell area after the clock tree (scan, tree and repair cells
+included, fill excluded) over core area less macro area. The first estimate
+is:
+
+========================================================= ==================
+Item                                                      Area
+========================================================= ==================
+4,100 flops, with scan (estimate)                         about 280,000 um2
+12,900 other cells (estimate)                             about 130,000 um2
+standard cells after the scan swap                        410,000 um2
+after clock tree and repair, +15 to 20% on this kit       about 490,000 um2
+core less macros at 52%, 490,000 / 0.52                   about 945,000 um2
+two SRAMs, 2 x 702.83 x 136.97 um                         193,000 um2
+total                                                     about 1,138,000 um2
+outline                                                   1,460 x 780 um
+========================================================= ==================
+
+The width is set by the two SRAMs side by side (1,406 um), which leaves
+about 54 um for their halos and the gap between them. Sign-off's own
+utilization counts the SRAMs as used area and comes to about 60% for this
+outline (an estimate). It is reported beside our figure. The outline is
+re-derived at RTL freeze from the scan-swapped netlist's area times the
+growth measured through the clock tree, and then fixed.
+
+The two SRAMs sit side by side along the south edge with their pins facing
+north into the logic. The macro has its pins on its lower long edge as drawn,
+so it is placed mirrored (MX). A strip along the pin edge holds the read
+capture registers. The link front ends take the west end, near the link
+pins, and the head buffers and the merge tree the east end, next to the
+stream pins. The pin edges, as drawn in R0, are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Ports
+     - Edge
+   * - ``link_data``, ``link_k``, ``link_valid`` (144 pins)
+     - west, local link 0 nearest the north end
+   * - ``strm_data``, ``strm_valid``, ``strm_ready``, ``strm_closed``,
+       ``cfg_valid``, ``cfg_addr``, ``cfg_wdata``, ``stat_valid``,
+       ``stat_addr``, ``stat_data``, ``stat_flags``
+     - north, east third
+   * - ``clk``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in``,
+       ``scan_out``
+     - north, east third
+   * - supplies
+     - TopMetal1 grid
+
+The north edge's east third is about 487 um long and takes 165 pins, a pitch
+of about 3 um. The west edge takes 144 pins on 780 um.
+
+Top arrangement
+~~~~~~~~~~~~~~~
+
+The four copies sit in a 2x2 around an east-west spine that holds the top
+logic and the two FIFO SRAMs.
+
+=========== ============ ============= =======
+Instance    Position     Orientation   Links
+=========== ============ ============= =======
+``u_part0`` north-west   MX            0-7
+``u_part1`` south-west   R0            8-15
+``u_part2`` north-east   R180          16-23
+``u_part3`` south-east   MY            24-31
+=========== ============ ============= =======
+
+The orientations put the link pins of each copy on the die edge (links 0 to 15
+west, 16 to 31 east) and turn its north edge toward the spine with the pin
+third toward the middle. The stream, configuration, status, clock and scan
+pins of all four copies thus meet at the die centre, where the receivers and
+the top merge sit, and the boundary wires stay short in all copies. In each
+copy local link 0 lies next to the spine. Block link 0 thus lands on the west
+edge beside the spine, where ``evb_cfg`` taps it. Output and status pins are
+on the south edge, and clock, reset and scan on the north edge.
+
+The spine is about 280 um high, the 137 um of a FIFO SRAM plus a strip of
+about 140 um. A 703 um macro cannot turn to face the centre in that height,
+so the two FIFO SRAMs lie east to west, one west and one east of the central
+logic, against the spine's north side (R0) with their pin edge toward the
+midline. The strip along each pin edge holds the read capture registers and
+the bus to the centre. The spine has about 636,000 um2 beside the SRAMs. By
+the same estimate as for the partition, the 11,000 cells of the top (about
+2,000 of them flops) come to about 260,000 um2 after the clock tree, or about
+40% of that area.
+
+The supply stripes of these SRAMs run upright on Metal4, parallel to
+TopMetal1, and no layer of the top grid crosses them. The top therefore
+lays TopMetal1 straps straight over those stripes, joined by stacked vias, so
+that all SRAM supply pins reach the grid.
+
+The vertical channels between the partitions are 40 um wide. The north one
+carries clock, reset, ``scan_en``, ``test_mode`` and the scan chains down to
+the spine. The south one carries the output stage, with its second register
+stage at the south pins. A 30 um ring of top rows between the partitions and
+the die edge holds the port buffers.
+
+============================================================ =========
+Dimension                                                    um
+============================================================ =========
+die width, 30 + 1,460 + 40 + 1,460 + 30                      3,020
+die height, 30 + 780 + 280 + 780 + 30                        1,900
+spine height, 137 SRAM + about 140 strip                     280
+channel between partitions                                   40
+port-buffer ring                                             30
+============================================================ =========
+
+Routing and grid layers
+~~~~~~~~~~~~~~~~~~~~~~~
+
+============ ======================= =========================================
+Level        Signal routing          Power grid
+============ ======================= =========================================
+``evb_part`` Metal1 to Metal5        Metal5 straps (across the SRAMs' Metal4
+                                     stripes) and TopMetal1, supply pins on
+                                     TopMetal1
+``evb_top``  Metal1 to TopMetal1     TopMetal1 and TopMetal2, joined to the
+                                     partitions' TopMetal1 pins, with
+                                     TopMetal1 straps over the FIFO SRAMs'
+                                     Metal4 stripes
+============ ======================= =========================================
+
+Budgets
+-------
+
+=================== ===================================================================
+Budget              Value
+=================== ===================================================================
+static IR drop      1.5% in the partition and 1.5% in the top, 3% together
+skew                0.6 ns at the partition port registers of all four copies and
+                    the top's registers on those paths, from flat timing
+first placement     worst slack at the slow corner no worse than -0.37 ns (5% of the
+                    period), with scan flops, clock gates, OCV and uncertainty
+=================== ===================================================================
+
+The IR-drop limit is shared because the drops add. The top grid carries the
+current from the die supplies to the partitions' TopMetal1 pins, and each
+partition grid carries it on to its cells. A cell in a partition sees both
+drops in series, and each level is signed off against its half.
+
+The skew budget covers the one-cycle paths across the boundary. The clock
+enters at the north, runs down the north channel to the spine and reaches all
+four partition clock pins near the die centre. The insertion delays to the
+four copies are therefore alike.
+
+The first-placement figure is the slack that the clock tree, repair and
+routing are expected to recover. A worse result sends the path back to the
+RTL.
+
+Partition port budgets
+~~~~~~~~~~~~~~~~~~~~~~
+
+The partition is hardened once and used four times, so one constraint set
+must close in all four contexts. Every ``strm_``, ``cfg_`` and ``stat_`` port
+is registered on both sides. The starting split is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Ports
+     - Partition
+     - Top
+   * - ``link_data``, ``link_k``, ``link_valid``
+     - input delay 3.5 ns
+     - 0.6 ns of ring buffers and wire, on top of the 2.9 ns at the die pins
+   * - ``strm_data``, ``strm_valid``, ``strm_closed``, ``stat_data``,
+       ``stat_flags``
+     - 40% of the cycle (2.94 ns), output delay 4.41 ns
+     - 60% of the cycle (4.41 ns) for the wire to the register in the top
+   * - ``strm_ready``, ``cfg_valid``, ``cfg_addr``, ``cfg_wdata``,
+       ``stat_valid``, ``stat_addr``
+     - 40% of the cycle (2.94 ns), input delay 4.41 ns
+     - 60% of the cycle (4.41 ns) from the register in the top
+
+After the first flat timing with extracted parasitics across both levels, the
+budgets are set once from the measured slack and closed again. The
+constraint set, its reasons and the worst slack per port group and instance
+before and after are kept in :doc:`budgets`.
+
+Head buffer depth
+~~~~~~~~~~~~~~~~~
+
+``HEAD_DEPTH`` in the package moves the size most. Each step adds or removes
+one entry in each of the eight head buffers, about 480 flops per partition
+with their load and select logic (an estimate). It is planned at 3 and
+allowed from 2 to 4, and the throughput does not change over that range. It
+is set from the first synthesis count so that, with the measured growth
+through placement, the partition comes nearest 17,000 placed cells and the
+block nearest 79,000. The count and the chosen depth will come from the first
+synthesis run of the partition and are recorded with that run.
+
+Verification
+------------
+
+A SystemVerilog reference model, written from :doc:`interface`, predicts the
+output stream. The self-checking top-level testbench is written from the same
+specification by someone other than the author of the RTL, and it compares
+each output word against the model. It has twelve runs, selected with ``test=``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Run
+     - Stimulus and checks
+   * - ``workload``
+     - All 32 links at peak at k = 12 with ``out_ready`` high, then the drain
+       of a full output FIFO. Measures the throughput figures and gives the
+       activity for power analysis.
+   * - ``latency``
+     - The oldest hit with every other link holding a head, including all
+       eight links of a partition completing in one cycle with the oldest
+       last in round-robin order, a status request at peak, and a first hit
+       straight after a configuration write from idle.
+   * - ``idle``
+     - Only idle words and timeout events from reset on. Every link reaches
+       sync within the silent-link limit, and the activity is taken for the
+       idle-power ratio.
+   * - ``stall``
+     - ``out_ready`` low for 6,000 cycles at peak, and high one cycle in 200.
+       Checks the stall count, the truncated trailer, the loss flag and the
+       48-bit time against the model throughout.
+   * - ``silent``
+     - One link going silent, one link dying in a quiet module while its
+       neighbours send aligned timeout events, and all eight links of one
+       partition going silent.
+   * - ``framing``
+     - Back-to-back hits without K words, a link disabled and enabled in
+       traffic, and a dropped word. Every link resyncs and no misframed hit
+       reaches the output.
+   * - ``crc``
+     - Single-bit stamp errors in bits 18 and 19 and two failures in a row.
+   * - ``config``
+     - Every register written and read back through status words, a write to
+       each partition from idle, a change of k both ways in traffic, offset
+       and enable changes in traffic.
+   * - ``wrap``
+     - Epoch across many 20-bit wraps, and a start near the 48-bit wrap
+       through ``EPOCH_PRESET``.
+   * - ``overflow``
+     - A full queue with a free head entry, and drops at full queues.
+   * - ``burst``
+     - The oldest hits from one partition, and from one link, in long runs.
+   * - ``reset``
+     - Reset in mid-traffic at each of the four word phases, and an access
+       in the first cycle after reset ends.
+
+The runs print these figures, whose goals are part of the specification:
+
+========================== ============ =============
+Figure                     Run          Goal
+========================== ============ =============
+``hits_per_kcycle``        workload     at least 888
+``lost_hits``              workload     0
+``drain_words_per_kcycle`` workload     at least 1,000
+``latency_cycles``         latency      at most 21
+========================== ============ =============
+
+Sign-off runs the testbench on the RTL and the netlists with coverage and
+mutants, equivalence, timing in both modes at the slow and fast corners with
+extracted parasitics and 5% OCV, port budgets and skew, the physical checks
+and static IR drop, at each partition and at the top. Our scripts add a
+scan shift simulation through all 18 chains, a short four-state simulation in
+which no control output is unknown after reset, flat timing across both
+levels, and the idle-power ratio. In CI a short script holds the placed
+partition and the flow settings to this floorplan (utilization on the placed
+and post-tree partition, keep-outs, pin sides, macro orientation, scan chains
+and routing layers).
+
+The time-ordering rules (the wrap compare, waiting for heads, timeout events
+and epoch extension) and the merge node's buffer pipeline are model-checked
+before the merge RTL is written. ``make model`` runs the models outside CI.
+
+.. include:: ordering_models.rst

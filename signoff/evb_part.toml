@@ -1,0 +1,36 @@
+include = "signoff/evb_part.limits.toml"
+design = "designs/evb_part.json"
+
+[files]
+synth = "build/evb_part/synth/evb_part.v"
+def = "build/evb_part/final/evb_part.def"
+gds = "build/evb_part/final/evb_part.gds"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/evb_part_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/evb_part_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pin, released through the partition's two-stage reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizer in scan shift, so the pin drives the flops directly"

@@ -1,0 +1,36 @@
+include = "signoff/evb_top.limits.toml"
+design = "designs/evb_top.json"
+
+[files]
+synth = "build/evb_top/synth/evb_top.v"
+def = "build/evb_top/final/evb_top.def"
+gds = "build/evb_top/final/evb_top.gds"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/evb_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/evb_top_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pin, released through the top's two-stage reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizer in scan shift, so the pin drives the flops directly"
