@@ -88,7 +88,9 @@ While hunting it sends nothing. It collects groups of four data words:
   word alignment slides by one.
 
 Each discarded group, complete or partial, and each discarded single word
-counts one framing error.
+counts one framing error. A K word that arrives before the word to be skipped
+wins, and the next data word starts a group. While hunting, a bad CRC counts
+as a framing error only.
 
 In sync, each group of four data words is a hit. A K word inside a hit
 discards the partial hit and counts one framing error, and the link stays in
@@ -97,10 +99,12 @@ its time stamp (modulo 2^20), and that corrected stamp becomes the link's
 last good stamp. A hit with a bad CRC counts one CRC error. If the previous
 hit of the link had a good CRC, the hit is delivered with its CRC error flag
 set and its time stamp replaced by the link's last good stamp. If the
-previous hit also failed, the hit is discarded and the link hunts again.
+previous hit also failed, the hit is discarded and counted as a CRC error,
+and the link hunts again, starting a fresh group with the next data word.
 
-A disabled link ignores its input, and a partial hit is discarded without a
-count.
+A disabled link ignores its input, K words included, and a partial hit is
+discarded without a count. After an enable, the first data word counts as
+following a K word only if that K word came while the link was enabled.
 
 Merge order
 ~~~~~~~~~~~
@@ -134,12 +138,17 @@ restarts at reset, whenever the link delivers an item, good or CRC-flagged,
 and when the link is enabled. When it reaches ``SILENT_LIMIT`` steps, the link is
 disabled by hardware: its enable bit clears, its silent flag sets, and its
 silent count increases. The timer steps whether or not the rest of the
-partition is busy. Writing ``LINK_ENABLE`` enables the link again, and the
-link then hunts.
+partition is busy. The steps come from a free-running 16-cycle prescaler, so
+the link is disabled between (``SILENT_LIMIT`` - 1) x 16 + 1 and
+``SILENT_LIMIT`` x 16 cycles after the last restart, and a delivery in the
+cycle of the last step wins. Writing ``LINK_ENABLE`` with a bit set restarts
+that link's timer, and a link whose bit goes from 0 to 1 hunts. The silent
+flags are sticky and clear only on a counter clear.
 
 Disabling a link, by a write or as silent, flushes its waiting hit, queue and
-head buffer. The drop count increases by the number of hits flushed. Hits of
-the link already in the merge tree are delivered.
+head buffer, and any refill in flight. The drop count increases by the
+number of hits flushed. Hits of the link already in a merge-node buffer are
+delivered.
 
 Epoch and late items
 ~~~~~~~~~~~~~~~~~~~~
@@ -331,7 +340,8 @@ Status registers
 ----------------
 
 Each counter is 16 bits wide, saturates at 65,535 and clears on a counter
-clear. Partition registers (source 0 to 3) are, for local link ``i`` of the
+clear. A counter shows an event from the second cycle after the event at the
+latest. Addresses not in the tables read as 0. Partition registers (source 0 to 3) are, for local link ``i`` of the
 partition (link 8p+i):
 
 ========== ===================================================================
@@ -439,7 +449,7 @@ while it can take every item that the partition may still send. The item is
 the last item while ``strm_valid`` is low.
 
 ``strm_closed`` is high while every link of the partition is disabled and the
-partition holds no item. It may follow a change of state by a few cycles,
+partition holds no item. It follows a change of state by up to two cycles,
 which is safe because a newly enabled link needs at least 36 cycles for its
 first hit.
 
