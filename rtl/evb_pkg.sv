@@ -63,4 +63,8 @@ package evb_pkg;
   // silent-link prescaler
   parameter int SILENT_STEP_CYCLES = 16;
 
+  // window size limits, as k of 2^k bins
+  parameter logic [4:0] WINDOW_K_MIN = 5'd12;
+  parameter logic [4:0] WINDOW_K_MAX = 5'd20;
+
 endpackage
