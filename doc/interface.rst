@@ -156,8 +156,8 @@ Epoch and late items
 The merged stream carries a 28-bit epoch that counts the wraps of the time
 stamp, giving a 48-bit time ``{epoch, stamp}``. The reference is the time
 stamp of the newest item that was neither late nor CRC-flagged, including
-timeout events that were later dropped. After reset there is no reference,
-and the first item is never late.
+timeout events that were later dropped. After reset there is no reference.
+Until there is one, every item is on time and takes the current epoch.
 
 * An item older than the reference is late. Its epoch is the current one, or
   the one before if its stamp is numerically above the reference.
@@ -166,7 +166,9 @@ and the first item is never late.
   is the current one. An on-time item without a CRC error becomes the
   reference and, if it wrapped, increments the epoch.
 
-A write to ``EPOCH_PRESET`` sets the epoch count and keeps the reference.
+A write to ``EPOCH_PRESET`` sets the epoch count and keeps the reference. If
+the write meets a wrap in the same cycle, the write wins, and the item of that
+cycle takes the epoch from before the write.
 
 Windows
 ~~~~~~~
@@ -186,10 +188,10 @@ order:
    trailer is written. The new window takes the k in ``WINDOW_K`` and the
    start ``time`` with its low k bits cleared.
 2. A timeout event that is on time and has no CRC error is forwarded only if
-   its time is at least ``TIMEOUT_GAP`` x 1,024 bins after the last item
-   written that was neither late nor CRC-flagged (a hit or a forwarded timeout
-   event), or if no such item was written since reset. Otherwise it is
-   dropped and counted. A dropped event still
+   ``(time - last) mod 2^48`` is at least ``TIMEOUT_GAP`` x 1,024 bins, where
+   ``last`` is the time of the last item written that was not late (a hit, a
+   CRC-flagged hit or a forwarded timeout event), or if no such item was
+   written since reset. Otherwise it is dropped and counted. A dropped event still
    moves the reference and can close a window by rule 1, but it opens none.
 3. Any other item (a hit, a forwarded timeout event, a late item, a CRC-flagged
    item) is written into the current window. If the window is not open, its
@@ -202,21 +204,25 @@ produce no words.
 Back-pressure and discarding
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The output FIFO holds 256 words. It becomes congested when it is full, and
-stays congested until it holds 128 words or fewer. A stall counter counts
-cycles while it is congested and clears otherwise. When the counter reaches
-``STALL_BOUND``, discarding starts:
+The output FIFO holds 256 words in SRAM and up to three more in its bypass
+and prefetch registers, and its level counts the SRAM words. It becomes
+congested when it is full, and stays congested until it holds 128 words or
+fewer. A stall counter counts cycles while it is congested and clears
+otherwise. When the counter is at or above ``STALL_BOUND``, discarding starts:
 
 * The framer takes one merged item a cycle and keeps its epoch, reference and
   window state up to date, but writes nothing.
 * If a window was open when discarding started, its trailer is held, with the
   truncated flag set and the count of items written so far.
 * Every discarded item counts one, and every window start passed while
-  discarding counts one discarded window.
+  discarding counts one discarded window. A timeout event that rule 2 would
+  drop counts as a dropped timeout event instead.
 
 Discarding ends when the FIFO holds 128 words or fewer. The held trailer is
 then written first. Items stay discarded until the next window start, whose
-header carries the loss flag. So a receiver sees each window either whole, or
+header carries the loss flag. The loss flag is set by every discard period,
+and the sticky loss flag of ``status_flags`` only when an item was
+discarded. So a receiver sees each window either whole, or
 cut off by a trailer with the truncated flag, and knows from the loss flag
 that windows were missing before a header.
 
@@ -225,7 +231,9 @@ Status words
 
 A status request on link 0 starts a dump of 138 status words: the 33
 registers of each partition (addresses 0x00 to 0x20, partitions 0 to 3), then
-the six top registers. A request during a dump is ignored. Status words take
+the six top registers. A request during a dump is ignored and not counted.
+The request number of the first dump after reset is 1, and a counter clear
+does not reset it. Status words take
 only cycles in which the framer has no word to write, so they never delay a
 hit.
 
@@ -359,8 +367,8 @@ Top registers (source 4):
 ========== ===================================================================
 Address    Value
 ========== ===================================================================
-0          late items sent
-1          CRC-flagged items sent
+0          late items written to the output FIFO
+1          CRC-flagged items written to the output FIFO
 2          timeout events dropped
 3          windows discarded
 4          items discarded
