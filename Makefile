@@ -32,7 +32,7 @@ early-top: place-top
 
 # what CI runs on every landing
 .PHONY: ci
-ci: bench place-part eqcheck-part early-part early-top floorplan-check
+ci: bench place-part equiv-part early-part early-top floorplan-check
 
 .PHONY: all
 all: place-part place-top

@@ -1,0 +1,32 @@
+# Top placement
+source flow/evb_top/setup.tcl
+
+open_stage $build_dir/floorplan/3_pdn
+read_constraints $sdc_files
+set_routing_layers -signal $signal_layers
+
+# global placement
+global_placement -timing_driven -routability_driven \
+  -density $place_density -random_seed $place_seed
+save_stage $build_dir/place/4_global_place
+
+# scan stitch by location
+stitch_scan_chains
+save_stage $build_dir/place/5_scan_stitch
+
+# repair and legalization
+estimate_parasitics -placement
+repair_design_with_scan_enable
+global_connect
+detailed_placement
+check_placement
+
+# checks
+check_unconstrained_endpoints
+check_macros
+check_supply_pins
+
+save_stage $build_dir/place/$design
+write_verilog $build_dir/place/$design.v
+report_stage_timing $build_dir/place/${design}_func
+
