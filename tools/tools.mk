@@ -1,0 +1,58 @@
+# Synthesis and equivalence recipes, included by the top Makefile
+
+GATESYN ?= gatesyn
+TOOL_THREADS ?= 4
+TOOL_CORES ?= 0-$(shell expr $(TOOL_THREADS) - 1)
+BUILD ?= build
+EQ_WALL_S ?= 1800
+PDK_ROOT ?= /opt/pdk
+export PDK_ROOT
+
+# RTL file lists from the design files, else every file in rtl/ with the package first
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json 2>/dev/null)
+rtl_files = rtl/evb_pkg.sv $(filter-out rtl/evb_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+PART_RTL = $(or $(call design_files,evb_part),$(rtl_files))
+TOP_RTL = $(or $(call design_files,evb_top),$(rtl_files))
+
+# synthesis
+PART_SYNTH = $(BUILD)/evb_part/synth
+TOP_SYNTH = $(BUILD)/evb_top/synth
+
+.PHONY: synth-part synth-top eqcheck-part eqcheck-top
+
+synth-part: $(PART_SYNTH)/evb_part.v
+synth-top: $(TOP_SYNTH)/evb_top.v
+
+$(PART_SYNTH)/evb_part.v: tools/synth.tcl constraints/evb_part_func.sdc constraints/evb_part_ports.sdc $(PART_RTL) $(wildcard designs/evb_part.json)
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	SYNTH_TOP=evb_part SYNTH_SDC=constraints/evb_part_func.sdc SYNTH_OUT=$(@D) SYNTH_BLACKBOX= SYNTH_THREADS=$(TOOL_THREADS) \
+	  $(GATESYN) --run-record $(@D)/run.json tools/synth.tcl $(PART_RTL) > $(@D)/synth.log 2>&1 \
+	  || { tail -40 $(@D)/synth.log; exit 1; }
+	grep -E '^Note: \[(FLOW-040|PROOF-001)\]' $(@D)/synth.log
+
+$(TOP_SYNTH)/evb_top.v: tools/synth.tcl constraints/evb_top_func.sdc constraints/evb_top_ports.sdc $(TOP_RTL) $(wildcard designs/evb_top.json)
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	SYNTH_TOP=evb_top SYNTH_SDC=constraints/evb_top_func.sdc SYNTH_OUT=$(@D) SYNTH_BLACKBOX=evb_part SYNTH_THREADS=$(TOOL_THREADS) \
+	  $(GATESYN) --run-record $(@D)/run.json tools/synth.tcl $(TOP_RTL) > $(@D)/synth.log 2>&1 \
+	  || { tail -40 $(@D)/synth.log; exit 1; }
+	grep -E '^Note: \[(FLOW-040|PROOF-001)\]' $(@D)/synth.log
+
+# equivalence
+# EQ_NETLIST may name a later netlist of the partition. EQ_SCAN=1 says that its scan chains are
+# stitched, so the check holds scan_en at 0 and leaves the scan outputs out.
+EQ_NETLIST ?= $(PART_SYNTH)/evb_part.v
+EQ_SCAN ?= 0
+
+eqcheck-part: $(EQ_NETLIST) $(PART_SYNTH)/evb_part.v
+	tclsh tools/eqcheck.tcl -top evb_part -netlist $(EQ_NETLIST) -hints $(PART_SYNTH)/hints \
+	  -work $(BUILD)/eqcheck/evb_part -scan $(EQ_SCAN) -threads $(TOOL_THREADS) -cores $(TOOL_CORES) -wall $(EQ_WALL_S) -- $(PART_RTL)
+
+eqcheck-top: $(TOP_SYNTH)/evb_top.v
+	tclsh tools/eqcheck.tcl -top evb_top -netlist $(TOP_SYNTH)/evb_top.v -hints $(TOP_SYNTH)/hints \
+	  -blackbox evb_part -work $(BUILD)/eqcheck/evb_top -scan 0 -threads $(TOOL_THREADS) -cores $(TOOL_CORES) -wall $(EQ_WALL_S) -- $(TOP_RTL)
+
+# tool-neutral name used by the top Makefile and CI
+.PHONY: equiv-part
+equiv-part: eqcheck-part
