@@ -17,9 +17,34 @@ sdc = ["constraints/evb_part_func.sdc"]
 name = "shift"
 sdc = ["constraints/evb_part_shift.sdc"]
 
+# partition port budgets, one set for all four copies (see the budget record)
+[[timing.port]]
+name = ["link_*"]
+input_ns = [0.0, 3.5]
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name = ["strm_*", "cfg_*", "stat_*"]
+input_pct = [0, 60]
+output_pct = [0, 60]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = ["scan_*", "test_*"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_out*"]
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 

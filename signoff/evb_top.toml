@@ -19,7 +19,7 @@ sdc = ["constraints/evb_top_shift.sdc"]
 
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_out*"]
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
