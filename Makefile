@@ -11,6 +11,7 @@ include tools/tools.mk
 include tools/pnr.mk
 include flow/flow.mk
 -include model/model.mk
+include signoff/checks/checks.mk
 
 $(BUILD):
 	mkdir -p $(BUILD)

@@ -21,8 +21,8 @@ module evb_top
   output logic [7:0]   status_flags
 );
 
-  // Scan chains are stitched in the layout.
-  assign scan_out = '0;
+  // The top's own chains are stitched in the layout.
+  assign scan_out[17:16] = '0;
 
   // reset and spine clock
   logic top_rst_n;
@@ -62,7 +62,7 @@ module evb_top
     .scan_en(scan_en),
     .test_mode(test_mode),
     .scan_in(scan_in[3:0]),
-    .scan_out(),
+    .scan_out(scan_out[3:0]),
     .link_data(link_data[127:0]),
     .link_k(link_k[7:0]),
     .link_valid(link_valid[7:0]),
@@ -85,7 +85,7 @@ module evb_top
     .scan_en(scan_en),
     .test_mode(test_mode),
     .scan_in(scan_in[7:4]),
-    .scan_out(),
+    .scan_out(scan_out[7:4]),
     .link_data(link_data[255:128]),
     .link_k(link_k[15:8]),
     .link_valid(link_valid[15:8]),
@@ -108,7 +108,7 @@ module evb_top
     .scan_en(scan_en),
     .test_mode(test_mode),
     .scan_in(scan_in[11:8]),
-    .scan_out(),
+    .scan_out(scan_out[11:8]),
     .link_data(link_data[383:256]),
     .link_k(link_k[23:16]),
     .link_valid(link_valid[23:16]),
@@ -131,7 +131,7 @@ module evb_top
     .scan_en(scan_en),
     .test_mode(test_mode),
     .scan_in(scan_in[15:12]),
-    .scan_out(),
+    .scan_out(scan_out[15:12]),
     .link_data(link_data[511:384]),
     .link_k(link_k[31:24]),
     .link_valid(link_valid[31:24]),

@@ -1,0 +1,22 @@
+Runs
+====
+
+Each row is one run of the flow from a clean build folder, named by its
+record. Slack is at the slow corner with 5% OCV and the SDC's uncertainty,
+hold at the fast corner once the clock tree exists. Area is standard-cell
+area without fill. A dash means the stage was not reached.
+
+=========================== ============ ============ ========== ========== ========= ========= ========== ==========================
+Run                         Level        Stage        WNS (ns)   TNS (ns)   Hold (ns) Overflow  DRC        Area (um2)
+=========================== ============ ============ ========== ========== ========= ========= ========== ==========================
+:doc:`r01_first_synthesis`  evb_part     synthesis    -0.32      -1.40      \-        \-        \-         392,040 (22,750 cells)
+:doc:`r01_first_synthesis`  evb_top      synthesis    -0.16      -0.17      \-        \-        \-         200,797 (10,514 cells)
+:doc:`r02_first_placement`  evb_part     placement    +0.465     0          \-        \-        \-         500,038
+:doc:`r02_first_placement`  evb_top      placement    +0.740     0          \-        \-        \-         (estimate)
+=========================== ============ ============ ========== ========== ========= ========= ========== ==========================
+
+.. toctree::
+   :hidden:
+
+   r01_first_synthesis
+   r02_first_placement
