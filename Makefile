@@ -28,8 +28,11 @@ bench: | $(BUILD)
 early-part: place-part
 	$(SIGNOFF) run signoff/evb_part.toml --early $(BUILD)/evb_part/place/evb_part.def
 
+PLACED_PART_VIEWS := -D part_lef=$(BUILD)/evb_part/place/evb_part.lef \
+  $(foreach corner,slow typ fast,-D part_$(corner)=$(BUILD)/evb_part/place/evb_part_slow.lib)
+
 early-top: place-top
-	$(SIGNOFF) run signoff/evb_top.toml --early $(BUILD)/evb_top/place/evb_top.def
+	$(SIGNOFF) run signoff/evb_top.toml --early $(BUILD)/evb_top/place/evb_top.def $(PLACED_PART_VIEWS)
 
 # what CI runs on every landing
 .PHONY: ci

@@ -1,6 +1,15 @@
 include = "signoff/evb_top.limits.toml"
 design = "designs/evb_top.json"
 
+# The partition's views come from its routed layout. An early run, which
+# judges no slack, takes the placed partition's abstract and slow model for
+# every corner (see the Makefile).
+[vars]
+part_lef = "build/evb_part/views/evb_part.lef"
+part_slow = "build/evb_part/views/evb_part_slow.lib"
+part_typ = "build/evb_part/views/evb_part_typ.lib"
+part_fast = "build/evb_part/views/evb_part_fast.lib"
+
 [files]
 synth = "build/evb_top/synth/evb_top.v"
 def = "build/evb_top/final/evb_top.def"
@@ -8,6 +17,12 @@ gds = "build/evb_top/final/evb_top.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "evb_part"
+lef = "$part_lef"
+gds = "build/evb_part/final/evb_part.gds"
+lib = { slow = "$part_slow", typical = "$part_typ", fast = "$part_fast" }
 
 [[mode]]
 name = "func"
