@@ -397,7 +397,11 @@ Requests that meet
 * A ``WINDOW_K`` write in the middle of a window: the open window keeps its
   k, and the next window starts with the new one.
 * A silent-link timeout and a ``LINK_ENABLE`` write in one cycle: the write
-  wins, and the link is enabled with a fresh timer.
+  wins, whichever way it sets the bit. No silent flag or count is recorded,
+  and a link whose bit is set is enabled with a fresh timer.
+* A silent-link timeout and a counter clear: the silent flag, the silent
+  count and the sticky silent flag move together, so either all three show
+  the disable or none does. The link stays disabled.
 
 Reset
 -----
@@ -457,7 +461,7 @@ while it can take every item that the partition may still send. The item is
 the last item while ``strm_valid`` is low.
 
 ``strm_closed`` is high while every link of the partition is disabled and the
-partition holds no item. It follows a change of state by up to two cycles,
+partition holds no item. It follows a change of state by up to six cycles,
 which is safe because a newly enabled link needs at least 36 cycles for its
 first hit.
 

@@ -134,7 +134,8 @@ module evb_part_regs
   always_comb begin
     for (int link = 0; link < LINKS_PER_PART; link++) begin
       timer_restart[link] = delivered[link] || (enable_write && cfg_wdata_q[link]);
-      expired[link] = timer_step && link_enable[link] && !timer_restart[link]
+      expired[link] = timer_step && link_enable[link] && !enable_write
+                      && !timer_restart[link]
                       && {1'b0, silent_timer[link]} + 9'd1 >= {1'b0, silent_limit};
     end
   end
@@ -151,7 +152,8 @@ module evb_part_regs
     end
   end
 
-  // A write wins over a timeout in the same cycle, and expired excludes it.
+  // A write wins over a timeout in the same cycle, whichever way it sets the
+  // bit, so expired excludes every write cycle.
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
       link_enable <= '1;
@@ -159,16 +161,6 @@ module evb_part_regs
       link_enable <= cfg_wdata_q[LINKS_PER_PART-1:0];
     end else if (|expired) begin
       link_enable <= link_enable & ~expired;
-    end
-  end
-
-  always_ff @(posedge core_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      silent_flags <= '0;
-    end else if (clear) begin
-      silent_flags <= '0;
-    end else if (|expired) begin
-      silent_flags <= silent_flags | expired;
     end
   end
 
@@ -215,6 +207,18 @@ module evb_part_regs
   end
 
   assign event_pending = |{drop_seen, crc_q, framing_q, expired_q};
+
+  // The silent flags take the registered event, like the silent count and
+  // stat_flags, so a counter clear in any cycle leaves the three in step.
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      silent_flags <= '0;
+    end else if (clear) begin
+      silent_flags <= '0;
+    end else if (|expired_q) begin
+      silent_flags <= silent_flags | expired_q;
+    end
+  end
 
   // error counters, 16 bits saturating, clear wins
   logic [15:0] counter [LINKS_PER_PART][4];
