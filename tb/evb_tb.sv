@@ -1,0 +1,1217 @@
+// Self-checking testbench of evb_top, one run per +test=NAME
+module evb_tb;
+  import evb_tb_pkg::*;
+
+  localparam int MODE_OFF = 0;
+  localparam int MODE_IDLE = 1;
+  localparam int MODE_TRAFFIC = 2;
+
+  localparam int READY_HIGH = 0;
+  localparam int READY_LOW = 1;
+  localparam int READY_SLOW = 2;
+  localparam int READY_TOGGLE = 3;
+
+  typedef struct packed {
+    logic        k;
+    logic [15:0] data;
+    logic [31:0] at;
+    logic        control;
+    logic        hit_end;
+  } link_word_t;
+
+  // Pins
+  logic         clk;
+  logic         rst_n;
+  logic [511:0] link_data;
+  logic [31:0]  link_k;
+  logic [31:0]  link_valid;
+  logic [63:0]  out_data;
+  logic         out_valid;
+  logic         out_ready;
+  logic [7:0]   status_flags;
+  logic [17:0]  scan_out;
+
+  // Run control. Loop bounds are variables so that the simulator does not unroll the loops.
+  int     link_count;
+  int     attempts;
+  string  test;
+  int     seed;
+  real    period_ns;
+  longint cycle;
+  longint watchdog;
+  int     bench_errors;
+  longint measure_from;
+  longint measure_to;
+  logic   latency_on;
+  logic [63:0] random_state;
+
+  // Link stimulus
+  link_word_t  words [LINKS][$];
+  link_word_t  control_words [$];
+  int          mode [LINKS];
+  int          gap_low [LINKS];
+  int          gap_high [LINKS];
+  longint      next_item [LINKS];
+  longint      last_planned [LINKS];
+  longint      last_sent [LINKS];
+  longint      pause_until [LINKS];
+  logic [19:0] last_stamp [LINKS];
+  logic [19:0] last_timeout [LINKS];
+  longint      timeout_every [LINKS];
+  longint      ahead [LINKS];
+  logic [63:0] last_hit [LINKS];
+  int          drop_word [LINKS];
+  int          k_inside [LINKS];
+  int          flip_bit [LINKS];
+  longint      lag_max;
+  longint      stamp_base;
+  longint      stamp_rate;
+  longint      blocked_until;
+  longint      control_sent;
+  longint      hits_sent;
+  logic [511:0] next_data;
+  logic [31:0]  next_k;
+  logic [31:0]  next_valid;
+
+  // Output side
+  int     ready_mode;
+  int     ready_period;
+  longint transfers;
+  longint hits_seen;
+  logic   capture_on;
+  logic   reset_seen = 1'b0;
+  longint capture_time [$];
+  logic [63:0] capture_word [$];
+
+  evb_top dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(1'b0),
+    .test_mode(1'b0),
+    .scan_in(18'd0),
+    .scan_out(scan_out),
+    .link_data(link_data),
+    .link_k(link_k),
+    .link_valid(link_valid),
+    .out_data(out_data),
+    .out_valid(out_valid),
+    .out_ready(out_ready),
+    .status_flags(status_flags)
+  );
+
+  evb_ref_model u_model (
+    .clk(clk),
+    .rst_n(rst_n),
+    .link_data(link_data),
+    .link_k(link_k),
+    .link_valid(link_valid),
+    .out_data(out_data),
+    .out_valid(out_valid),
+    .out_ready(out_ready),
+    .status_flags(status_flags),
+    .measure_from(measure_from),
+    .measure_to(measure_to),
+    .latency_on(latency_on)
+  );
+
+  // ------------------------------------------------------------------
+  // Helpers
+
+  function automatic logic [31:0] random32();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 7;
+    random_state ^= random_state << 17;
+    return random_state[31:0];
+  endfunction
+
+  function automatic longint random_range(input longint low, input longint high);
+    if (high <= low)
+      return low;
+    return low + longint'(random32()) % (high - low + 1);
+  endfunction
+
+  function automatic void bench_fail(input string text);
+    bench_errors++;
+    if (bench_errors <= 20)
+      $display("CHECK FAILED [cycle %0d] %s", cycle, text);
+  endfunction
+
+  function automatic logic [19:0] virtual_stamp(input int n, input longint at);
+    return 20'(stamp_base + stamp_rate * at + ahead[n]);
+  endfunction
+
+  function automatic logic [63:0] random_hit(input logic [19:0] stamp, input logic timeout);
+    return make_hit(stamp, 10'(random32()), 5'(random32()), 9'(random32()), timeout, 11'(random32()));
+  endfunction
+
+  // A hit whose misaligned neighbours with the previous hit of the link
+  // all fail the CRC, so that a slipped word can never frame a good hit.
+  function automatic logic [63:0] fresh_hit(input int n, input logic [19:0] stamp, input logic timeout);
+    logic [63:0] hit;
+    logic [127:0] pair;
+    logic clean;
+    for (int attempt = 0; attempt < attempts; attempt++) begin
+      hit = random_hit(stamp, timeout);
+      pair = {last_hit[n], hit};
+      clean = 1'b1;
+      for (int shift = 1; shift < 4; shift++)
+        if (crc_good(pair[127 - 16*shift -: 64]))
+          clean = 1'b0;
+      if (clean)
+        break;
+    end
+    last_hit[n] = hit;
+    return hit;
+  endfunction
+
+  function automatic logic [19:0] next_stamp(input int n, input logic [19:0] wanted);
+    if (!older(last_stamp[n], wanted))
+      wanted = last_stamp[n] + 20'd1;
+    last_stamp[n] = wanted;
+    return wanted;
+  endfunction
+
+  function automatic void queue_word(input int n, input logic k, input logic [15:0] data, input longint at,
+                                     input logic hit_end);
+    link_word_t w;
+    w.k = k;
+    w.data = data;
+    w.at = 32'(at);
+    w.control = 1'b0;
+    w.hit_end = hit_end;
+    words[n].push_back(w);
+    if (at > last_planned[n])
+      last_planned[n] = at;
+  endfunction
+
+  function automatic void queue_hit(input int n, input logic [63:0] hit, input longint first);
+    for (int j = 0; j < 4; j++)
+      queue_word(n, 1'b0, hit[63-16*j -: 16], first + 9 * j, j == 3 && crc_good(hit) && !hit[19]);
+  endfunction
+
+  function automatic void queue_k(input int n, input logic [7:0] code, input logic [7:0] payload, input longint at);
+    queue_word(n, 1'b1, {code, payload}, at, 1'b0);
+  endfunction
+
+  // Plans the next item of a link in traffic or idle mode
+  function automatic void plan_item(input int n, input logic timeout_only);
+    longint first;
+    logic [19:0] stamp;
+    logic [19:0] now_stamp;
+    logic timeout;
+    logic [63:0] hit;
+    int slot;
+    first = next_item[n];
+    if (first < cycle + 2)
+      first = cycle + 2;
+    if (first < last_planned[n] + 9)
+      first = last_planned[n] + 9;
+    if (first < last_sent[n] + 9)
+      first = last_sent[n] + 9;
+    now_stamp = virtual_stamp(n, first);
+    timeout = timeout_only || (timeout_every[n] > 0 && longint'(20'(now_stamp - last_timeout[n])) >= timeout_every[n]);
+    if (timeout) begin
+      stamp = next_stamp(n, now_stamp);
+      last_timeout[n] = stamp;
+    end else begin
+      stamp = next_stamp(n, now_stamp - 20'(random_range(0, lag_max)));
+    end
+    hit = fresh_hit(n, stamp, timeout);
+    if (flip_bit[n] >= 0) begin
+      hit[flip_bit[n]] = !hit[flip_bit[n]];
+      flip_bit[n] = -1;
+    end
+    slot = 0;
+    for (int j = 0; j < 4; j++) begin
+      if (j == k_inside[n]) begin
+        queue_k(n, K_IDLE, 8'h00, first + 9 * slot);
+        slot++;
+        k_inside[n] = -1;
+      end
+      if (j == drop_word[n]) begin
+        drop_word[n] = -1;
+        continue;
+      end
+      queue_word(n, 1'b0, hit[63-16*j -: 16], first + 9 * slot, j == 3 && !timeout && crc_good(hit));
+      slot++;
+    end
+    next_item[n] = first + random_range(gap_low[n], gap_high[n]);
+  endfunction
+
+  function automatic logic timeout_due(input int n);
+    return timeout_every[n] > 0
+           && longint'(20'(virtual_stamp(n, cycle + 2) - last_timeout[n])) >= timeout_every[n];
+  endfunction
+
+  // Decides the link words sampled in the next cycle
+  function automatic void drive_links();
+    link_word_t w;
+    longint at;
+    at = cycle + 1;
+    next_valid = '0;
+    next_k = '0;
+    next_data = link_data;
+    if (words[0].size() == 0 && control_words.size() > 0) begin
+      while (control_words.size() > 0)
+        words[0].push_back(control_words.pop_front());
+    end
+    for (int n = 0; n < link_count; n++) begin
+      if (words[n].size() == 0) begin
+        if (mode[n] == MODE_TRAFFIC && !(n == 0 && control_words.size() > 0))
+          plan_item(n, 1'b0);
+        else if (mode[n] == MODE_IDLE && timeout_due(n))
+          plan_item(n, 1'b1);
+      end
+      if (at < blocked_until || at < pause_until[n] || at < last_sent[n] + 9)
+        continue;
+      if (words[n].size() > 0 && longint'(words[n][0].at) <= at) begin
+        w = words[n].pop_front();
+        next_valid[n] = 1'b1;
+        next_k[n] = w.k;
+        next_data[16*n +: 16] = w.data;
+        last_sent[n] = at;
+        if (w.control)
+          control_sent = at;
+        if (w.hit_end)
+          hits_sent++;
+      end else if (mode[n] == MODE_IDLE && (words[n].size() == 0 || longint'(words[n][0].at) > at + 9)) begin
+        next_valid[n] = 1'b1;
+        next_k[n] = 1'b1;
+        next_data[16*n +: 16] = {K_IDLE, 8'(random32())};
+        last_sent[n] = at;
+      end
+    end
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Clock, driver and monitor
+
+  initial begin
+    clk = 1'b0;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 7.35;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  always @(posedge clk) begin
+    cycle++;
+    if (cycle > watchdog) begin
+      $display("CHECK FAILED watchdog: run %s did not finish by cycle %0d", test, watchdog);
+      $display("BENCH FAIL");
+      $finish;
+    end
+    drive_links();
+    link_valid <= next_valid;
+    link_k <= next_k;
+    link_data <= next_data;
+    case (ready_mode)
+      READY_LOW: out_ready <= 1'b0;
+      READY_SLOW: out_ready <= (cycle % ready_period) == 0;
+      READY_TOGGLE: out_ready <= !out_ready;
+      default: out_ready <= 1'b1;
+    endcase
+    if (!rst_n)
+      reset_seen = 1'b1;
+    if (reset_seen && rst_n && out_valid && out_ready) begin
+      transfers++;
+      if (out_data[63:62] == 2'b00 && !out_data[60] && !out_data[0])
+        hits_seen++;
+      if (capture_on) begin
+        capture_time.push_back(cycle);
+        capture_word.push_back(out_data);
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Scenario steps, all taken at the falling edge
+
+  task automatic wait_cycles(input longint count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic wait_until(input longint target);
+    while (cycle < target)
+      @(negedge clk);
+  endtask
+
+  function automatic void set_links(input int first, input int last, input int new_mode, input int low, input int high);
+    for (int n = first; n <= last; n++) begin
+      mode[n] = new_mode;
+      gap_low[n] = low;
+      gap_high[n] = high;
+    end
+  endfunction
+
+  // Every link opens with an idle K word, so the first hit after it syncs the link
+  function automatic void start_links(input longint first);
+    for (int n = 0; n < link_count; n++) begin
+      queue_k(n, K_IDLE, 8'h00, first + n);
+      next_item[n] = first + n + 9;
+      last_timeout[n] = virtual_stamp(n, first) - 20'(random_range(0, timeout_every[n] > 0 ? timeout_every[n] : 0));
+    end
+  endfunction
+
+  function automatic void clear_link(input int n);
+    words[n].delete();
+    last_planned[n] = last_sent[n];
+  endfunction
+
+  // Releases rst_n at the next falling edge. Edges 1 and 2 after the release
+  // are still in reset, and the driver plans one edge ahead, so the links are
+  // held from now until edge 3.
+  task automatic release_reset();
+    blocked_until = cycle + 1 + 3;
+    @(negedge clk);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic reset_pulse(input int length);
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (length - 1) @(negedge clk);
+    release_reset();
+  endtask
+
+  task automatic control(input logic [7:0] code, input logic [7:0] payload);
+    link_word_t w;
+    w.k = 1'b1;
+    w.data = {code, payload};
+    w.at = '0;
+    w.control = 1'b1;
+    w.hit_end = 1'b0;
+    control_words.push_back(w);
+  endtask
+
+  task automatic config_write(input logic [7:0] address, input logic [31:0] data);
+    control(K_CFG_ADDR, address);
+    control(K_CFG_DATA0, data[7:0]);
+    control(K_CFG_DATA1, data[15:8]);
+    control(K_CFG_DATA2, data[23:16]);
+    control(K_CFG_DATA3, data[31:24]);
+  endtask
+
+  task automatic control_wait();
+    while (control_words.size() > 0)
+      @(negedge clk);
+    for (int guard = 0; guard < 200; guard++) begin
+      logic pending;
+      pending = 1'b0;
+      foreach (words[0][j])
+        if (words[0][j].control)
+          pending = 1'b1;
+      if (!pending)
+        break;
+      @(negedge clk);
+    end
+    @(negedge clk);
+  endtask
+
+  task automatic write_and_wait(input logic [7:0] address, input logic [31:0] data);
+    config_write(address, data);
+    control_wait();
+    wait_cycles(12);
+  endtask
+
+  task automatic links_quiet(input longint limit);
+    logic busy;
+    for (longint guard = 0; guard < limit; guard++) begin
+      busy = control_words.size() > 0;
+      for (int n = 0; n < link_count; n++)
+        if (words[n].size() > 0)
+          busy = 1'b1;
+      if (!busy)
+        break;
+      @(negedge clk);
+    end
+  endtask
+
+  // Ends the traffic: every link closes with a timeout event newer than
+  // anything it sent, which lets every real item through the merge.
+  task automatic close_traffic();
+    logic [19:0] newest;
+    set_links(0, LINKS - 1, MODE_OFF, 36, 36);
+    links_quiet(2000);
+    newest = last_stamp[0];
+    for (int n = 1; n < link_count; n++)
+      if (older(newest, last_stamp[n]))
+        newest = last_stamp[n];
+    for (int n = 0; n < link_count; n++) begin
+      last_stamp[n] = newest + 20'd2000;
+      last_hit[n] = '0;
+      queue_k(n, K_IDLE, 8'h00, cycle + 2 + n);
+      queue_hit(n, fresh_hit(n, newest + 20'd2000, 1'b1), cycle + 11 + n);
+    end
+    links_quiet(200);
+  endtask
+
+  task automatic drain_output(input longint quiet);
+    longint idle;
+    ready_mode = READY_HIGH;
+    idle = 0;
+    for (longint guard = 0; guard < 20000 && idle < quiet; guard++) begin
+      @(negedge clk);
+      idle = out_valid ? 0 : idle + 1;
+    end
+  endtask
+
+  task automatic status_dump();
+    control(K_STATUS, 8'h00);
+    control_wait();
+  endtask
+
+  function automatic void print_time_figure(input string name, input longint at_cycle);
+    $display("FIGURE %s %0d", name, longint'(real'(at_cycle) * period_ns));
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Runs
+
+  // All links at the peak rate, then a backlog in the output FIFO
+  task automatic run_workload();
+    longint window;
+    longint released;
+    longint drained;
+    longint delivered;
+    set_links(0, LINKS - 1, MODE_TRAFFIC, 36, 36);
+    start_links(cycle + 4);
+    wait_cycles(600);
+
+    // steady window of whole 36-cycle periods, in which every link completes exactly one item per period
+    window = 36 * 200;
+    measure_from = cycle;
+    measure_to = cycle + window;
+    print_time_figure("power_from_ns", measure_from);
+    print_time_figure("power_to_ns", measure_to);
+    wait_until(measure_to + 200);
+
+    // backlog, then release with the links idle so that the FIFO drains
+    ready_mode = READY_LOW;
+    wait_cycles(280);
+    set_links(0, LINKS - 1, MODE_IDLE, 36, 36);
+    for (int n = 0; n < link_count; n++)
+      timeout_every[n] = 60000;
+    ready_mode = READY_HIGH;
+    released = cycle;
+    wait_until(released + 4);
+    drained = transfers;
+    wait_until(released + 204);
+    drained = transfers - drained;
+    wait_cycles(400);
+    close_traffic();
+    drain_output(200);
+
+    delivered = u_model.measured_items();
+    $display("workload: %0d items of the window delivered within the deadline, %0d hits sent, %0d hits seen",
+             delivered, hits_sent, hits_seen);
+    $display("FIGURE hits_per_kcycle %0d", delivered * 1000 / window);
+    $display("FIGURE lost_hits %0d", hits_sent - hits_seen);
+    $display("FIGURE drain_words_per_kcycle %0d", drained * 1000 / 200);
+    if (delivered * 1000 / window < 888)
+      bench_fail($sformatf("throughput %0d items per 1000 cycles, below 888", delivered * 1000 / window));
+    if (hits_sent != hits_seen)
+      bench_fail($sformatf("%0d hits sent, %0d delivered", hits_sent, hits_seen));
+    if (drained < 200)
+      bench_fail($sformatf("FIFO drain gave %0d words in 200 cycles", drained));
+  endtask
+
+  // One latency case: every link but the measured one holds a head, then
+  // the measured link brings the oldest hit.
+  longint round_base;
+
+  task automatic latency_round(input int measured, input int next_measured, input logic mates,
+                               input longint idle_gap, input logic dump, input logic busy);
+    logic [19:0] base;
+    logic [19:0] next_base;
+    longint last_word;
+    int part;
+    base = 20'(round_base);
+    round_base += 20000;
+    next_base = 20'(round_base);
+    part = measured / 8;
+    if (dump) begin
+      control(K_STATUS, 8'h00);
+      wait_cycles(2);
+    end
+
+    // other links keep sending behind their heads
+    if (busy) begin
+      for (int n = 0; n < link_count; n++) begin
+        if (n / 8 == part)
+          continue;
+        for (int j = 0; j < 3; j++)
+          queue_hit(n, fresh_hit(n, next_stamp(n, base + 20'd6000 + 20'(10 * j)), 1'b0), cycle + 4 + n + 36 * j);
+      end
+    end
+    wait_cycles(idle_gap);
+
+    last_word = cycle + 60;
+    queue_hit(measured, fresh_hit(measured, next_stamp(measured, base + 20'd2000), 1'b0), last_word - 27);
+    if (mates) begin
+      for (int n = 8 * part; n < 8 * part + 8; n++)
+        if (n != measured)
+          queue_hit(n, fresh_hit(n, next_stamp(n, base + 20'd5500 + 20'(n)), 1'b0), last_word - 27);
+    end
+    wait_until(last_word + 60);
+
+    // every link closes the round; the measured link of the next round closes oldest and is left empty
+    for (int n = 0; n < link_count; n++)
+      queue_hit(n, fresh_hit(n, next_stamp(n, next_base + (n == next_measured ? 20'd1000 : 20'd5000)), 1'b1),
+                cycle + 4 + n);
+    wait_cycles(120);
+  endtask
+
+  task automatic run_latency();
+    int order [12];
+    set_links(0, LINKS - 1, MODE_IDLE, 36, 36);
+    for (int n = 0; n < link_count; n++)
+      timeout_every[n] = 0;
+    round_base = 100000;
+    order = '{12, 8, 9, 10, 11, 13, 14, 15, 12, 20, 21, 3};
+    start_links(cycle + 4);
+    wait_cycles(60);
+
+    // opening: every link but the first measured one holds a head
+    for (int n = 0; n < link_count; n++)
+      queue_hit(n, fresh_hit(n, next_stamp(n, 20'(round_base) + (n == order[0] ? 20'd1000 : 20'd5000)), 1'b1),
+                cycle + 4 + n);
+    wait_cycles(100);
+    latency_on = 1'b1;
+
+    // a hit that wakes the design from idle
+    latency_round(order[0], order[1], 1'b0, 400, 1'b0, 1'b0);
+
+    // all eight links of partition 1 complete in one cycle, the oldest on each link in turn
+    for (int r = 1; r <= 8; r++)
+      latency_round(order[r], order[r+1], 1'b1, 10, 1'b0, 1'b0);
+
+    // a status dump running, with the other partitions loaded
+    latency_round(order[9], order[10], 1'b1, 10, 1'b1, 1'b1);
+    wait_cycles(150);
+    latency_round(order[10], order[11], 1'b0, 10, 1'b1, 1'b1);
+    wait_cycles(150);
+    latency_on = 1'b0;
+    close_traffic();
+    drain_output(200);
+
+    $display("latency: %0d measured hits", u_model.latency_samples);
+    $display("FIGURE latency_cycles %0d", u_model.latency_worst);
+    if (u_model.latency_samples < 10)
+      bench_fail($sformatf("only %0d latency cases were measured", u_model.latency_samples));
+    if (u_model.latency_worst > 21)
+      bench_fail($sformatf("latency %0d cycles, above 21", u_model.latency_worst));
+  endtask
+
+  // Idle K words and timeout events only, reset ending just after a timeout event of link 0
+  task automatic run_idle();
+    longint start;
+    set_links(0, LINKS - 1, MODE_IDLE, 36, 36);
+    start = cycle;
+    for (int n = 0; n < link_count; n++) begin
+      timeout_every[n] = 1783 * BINS_PER_CYCLE;
+      last_timeout[n] = virtual_stamp(n, start + 40 + (n * 1783) / 32) - 20'(timeout_every[n]);
+    end
+    @(negedge clk);
+    rst_n = 1'b0;
+    while (words[0].size() == 0)
+      @(negedge clk);
+    while (words[0].size() != 0)
+      @(negedge clk);
+    wait_cycles(1);
+    release_reset();
+    wait_until(start + 2200);
+    print_time_figure("idle_from_ns", cycle);
+    wait_cycles(3300);
+    print_time_figure("idle_to_ns", cycle);
+    status_dump();
+    wait_cycles(400);
+    for (int n = 0; n < link_count; n++) begin
+      if (!u_model.link_enabled(n))
+        bench_fail($sformatf("link %0d was disabled as silent in idle traffic", n));
+      if (!u_model.link_in_sync(n))
+        bench_fail($sformatf("link %0d never reached sync", n));
+    end
+    close_traffic();
+    drain_output(100);
+  endtask
+
+  // Output stopped for 6,000 cycles at peak, then a slow reader
+  task automatic run_stall();
+    set_links(0, LINKS - 1, MODE_TRAFFIC, 36, 36);
+    start_links(cycle + 4);
+    wait_cycles(600);
+
+    ready_mode = READY_LOW;
+    wait_cycles(6000);
+    ready_mode = READY_HIGH;
+    wait_cycles(300);
+
+    // light the links so that the backlog drains and the output goes idle
+    set_links(0, LINKS - 1, MODE_IDLE, 36, 36);
+    for (int n = 0; n < link_count; n++)
+      timeout_every[n] = 15000;
+    wait_cycles(1500);
+
+    set_links(0, LINKS - 1, MODE_TRAFFIC, 36, 36);
+    ready_mode = READY_SLOW;
+    ready_period = 200;
+    wait_cycles(3000);
+    ready_mode = READY_HIGH;
+    wait_cycles(800);
+    close_traffic();
+    drain_output(100);
+    status_dump();
+    drain_output(100);
+    if (u_model.discard_episodes != 2)
+      bench_fail($sformatf("%0d discarding episodes seen, expected 2", u_model.discard_episodes));
+  endtask
+
+  // Silent links: one link, a whole partition, and one link among idle neighbours
+  task automatic run_silent();
+    longint last;
+    set_links(0, LINKS - 1, MODE_TRAFFIC, 85, 95);
+    for (int n = 0; n < link_count; n++)
+      timeout_every[n] = 1500 * BINS_PER_CYCLE;
+    start_links(cycle + 4);
+    wait_cycles(400);
+
+    // link 13 stops
+    mode[13] = MODE_OFF;
+    wait_cycles(2700);
+    if (u_model.link_enabled(13))
+      bench_fail("link 13 still enabled after 2,700 silent cycles");
+    write_and_wait(8'h21, 32'hFF);
+    last_hit[13] = '0;
+    queue_k(13, K_IDLE, 8'h00, cycle + 2);
+    next_item[13] = cycle + 12;
+    mode[13] = MODE_TRAFFIC;
+    wait_cycles(300);
+
+    // partition 2 stops
+    set_links(16, 23, MODE_OFF, 85, 95);
+    wait_cycles(2700);
+    write_and_wait(8'h22, 32'hFF);
+    for (int n = 16; n < 24; n++) begin
+      last_hit[n] = '0;
+      queue_k(n, K_IDLE, 8'h00, cycle + 2 + n);
+      next_item[n] = cycle + 12 + n;
+    end
+    set_links(16, 23, MODE_TRAFFIC, 85, 95);
+    wait_cycles(300);
+
+    // link 27 dies while its neighbours send only timeout events
+    set_links(24, 31, MODE_IDLE, 85, 95);
+    for (int n = 24; n < 32; n++)
+      timeout_every[n] = 400 * BINS_PER_CYCLE;
+    mode[27] = MODE_OFF;
+    wait_cycles(2700);
+    if (u_model.link_enabled(27))
+      bench_fail("link 27 still enabled after 2,700 silent cycles");
+    close_traffic();
+    drain_output(100);
+    status_dump();
+    drain_output(100);
+  endtask
+
+  // Framing faults without reset: a dropped word, K words inside hits, disable and enable
+  task automatic run_framing();
+    set_links(0, LINKS - 1, MODE_TRAFFIC, 36, 36);
+    for (int n = 0; n < link_count; n++)
+      timeout_every[n] = 1500 * BINS_PER_CYCLE;
+    start_links(cycle + 4);
+    wait_cycles(500);
+
+    drop_word[5] = 2;
+    drop_word[26] = 0;
+    wait_cycles(200);
+    k_inside[9] = 2;
+    k_inside[17] = 1;
+    k_inside[30] = 3;
+    wait_cycles(300);
+
+    // link 20 off and on again, resuming without a K word
+    pause_until[20] = cycle + 1000000;
+    config_write(8'h22, 32'hEF);
+    control_wait();
+    pause_until[20] = control_sent + 12;
+    wait_cycles(400);
+    pause_until[20] = cycle + 1000000;
+    config_write(8'h22, 32'hFF);
+    control_wait();
+    pause_until[20] = control_sent + 12;
+    wait_cycles(400);
+
+    // link 3 off and on again, resuming after a K word
+    pause_until[3] = cycle + 1000000;
+    config_write(8'h20, 32'hF7);
+    control_wait();
+    pause_until[3] = control_sent + 12;
+    wait_cycles(400);
+    pause_until[3] = cycle + 1000000;
+    config_write(8'h20, 32'hFF);
+    control_wait();
+    clear_link(3);
+    last_hit[3] = '0;
+    queue_k(3, K_IDLE, 8'h00, control_sent + 12);
+    next_item[3] = control_sent + 21;
+    pause_until[3] = control_sent + 12;
+    wait_cycles(500);
+
+    drop_word[11] = 3;
+    k_inside[12] = 1;
+    wait_cycles(400);
+    for (int n = 0; n < link_count; n++)
+      if (!u_model.link_in_sync(n))
+        bench_fail($sformatf("link %0d has not found its framing again", n));
+    close_traffic();
+    drain_output(100);
+    status_dump();
+    drain_output(100);
+  endtask
+
+  // CRC faults: stamp bits 18 and 19, other bits, and two in a row
+  task automatic corrupt_next(input int n, input int bit_index);
+    flip_bit[n] = bit_index;
+    while (flip_bit[n] >= 0)
+      @(negedge clk);
+  endtask
+
+  task automatic run_crc();
+    set_links(0, LINKS - 1, MODE_TRAFFIC, 36, 36);
+    for (int n = 0; n < link_count; n++)
+      timeout_every[n] = 1500 * BINS_PER_CYCLE;
+    start_links(cycle + 4);
+    wait_cycles(500);
+
+    corrupt_next(6, 62);
+    corrupt_next(12, 63);
+    corrupt_next(25, 40);
+    corrupt_next(30, 3);
+    corrupt_next(14, 19);
+    wait_cycles(300);
+
+    // two failures in a row send link 17 hunting
+    corrupt_next(17, 50);
+    wait_cycles(10);
+    corrupt_next(17, 21);
+    wait_cycles(300);
+    corrupt_next(1, 63);
+    wait_cycles(100);
+    corrupt_next(1, 62);
+    wait_cycles(400);
+    corrupt_next(22, 55);
+    wait_cycles(300);
+    close_traffic();
+    drain_output(100);
+    status_dump();
+    drain_output(100);
+  endtask
+
+  // Configuration from idle, k in traffic, counter clear and limits
+  task automatic run_config();
+    logic [19:0] stamp;
+    int offset_links [4] = '{2, 11, 19, 29};
+    set_links(0, LINKS - 1, MODE_IDLE, 60, 70);
+    for (int n = 0; n < link_count; n++)
+      timeout_every[n] = 300 * BINS_PER_CYCLE;
+    start_links(cycle + 4);
+    wait_cycles(400);
+
+    // offsets and enables in every partition
+    write_and_wait(8'h02, 32'd1000);
+    write_and_wait(8'h0B, 32'd50000);
+    write_and_wait(8'h13, 32'hFFFFF);
+    write_and_wait(8'h1D, 32'd300000);
+    write_and_wait(8'h20, 32'hBF);
+    write_and_wait(8'h21, 32'hBF);
+    write_and_wait(8'h22, 32'hBF);
+    write_and_wait(8'h23, 32'hBF);
+    status_dump();
+    // a second request during the dump is ignored
+    wait_cycles(5);
+    status_dump();
+    wait_cycles(300);
+
+    // one hit on each offset link
+    foreach (offset_links[j]) begin
+      stamp = next_stamp(offset_links[j], virtual_stamp(offset_links[j], cycle + 30) - 20'd300);
+      queue_hit(offset_links[j], fresh_hit(offset_links[j], stamp, 1'b0), cycle + 4);
+    end
+    wait_cycles(400);
+
+    // k in traffic, both ways and clamped
+    set_links(0, LINKS - 1, MODE_TRAFFIC, 60, 70);
+    wait_cycles(300);
+    write_and_wait(REG_WINDOW_K, 32'd15);
+    wait_cycles(300);
+    write_and_wait(REG_WINDOW_K, 32'd13);
+    wait_cycles(300);
+    write_and_wait(REG_WINDOW_K, 32'd25);
+    wait_cycles(300);
+    write_and_wait(REG_WINDOW_K, 32'd3);
+    wait_cycles(300);
+
+    // every timeout event forwarded, then the default gap again
+    write_and_wait(REG_TIMEOUT_GAP, 32'd0);
+    wait_cycles(400);
+    write_and_wait(REG_TIMEOUT_GAP, 32'd64);
+
+    // counts, then a clear
+    corrupt_next(4, 30);
+    wait_cycles(200);
+    status_dump();
+    while (u_model.dump_words_left() > 0)
+      @(negedge clk);
+    wait_cycles(20);
+    control(K_CLEAR, 8'h00);
+    control_wait();
+    wait_cycles(100);
+    status_dump();
+    wait_cycles(400);
+
+    // a short stall bound
+    write_and_wait(REG_STALL_BOUND, 32'd300);
+    ready_mode = READY_LOW;
+    wait_cycles(1200);
+    ready_mode = READY_HIGH;
+    wait_cycles(600);
+    write_and_wait(REG_STALL_BOUND, 32'd1024);
+
+    // a short silent limit, then none
+    set_links(0, LINKS - 1, MODE_IDLE, 60, 70);
+    write_and_wait(REG_SILENT_LIMIT, 32'd30);
+    mode[7] = MODE_OFF;
+    timeout_every[7] = 0;
+    wait_cycles(700);
+    if (u_model.link_enabled(7))
+      bench_fail("link 7 not disabled with a silent limit of 30");
+    write_and_wait(REG_SILENT_LIMIT, 32'd0);
+    mode[9] = MODE_OFF;
+    timeout_every[9] = 0;
+    wait_cycles(700);
+    if (!u_model.link_enabled(9))
+      bench_fail("link 9 disabled with the silent limit off");
+    write_and_wait(REG_SILENT_LIMIT, 32'd150);
+    close_traffic();
+    drain_output(100);
+    status_dump();
+    drain_output(100);
+    if (u_model.discard_episodes != 1)
+      bench_fail($sformatf("%0d discarding episodes seen with the short stall bound, expected 1",
+                           u_model.discard_episodes));
+  endtask
+
+  // Wraps, epochs, late hits, ties and the 48-bit wrap
+  task automatic late_hit(input int n, input logic timeout);
+    longint first;
+    first = last_planned[n] + 9;
+    queue_hit(n, random_hit(virtual_stamp(n, first + 27) - 20'd250000, timeout), first);
+  endtask
+
+  task automatic run_wrap();
+    logic [19:0] stamp;
+    int tie_links [4] = '{3, 8, 17, 30};
+    set_links(0, LINKS - 1, MODE_IDLE, 72, 72);
+    for (int n = 0; n < link_count; n++)
+      timeout_every[n] = 0;
+    start_links(cycle + 4);
+    wait_cycles(40);
+    write_and_wait(REG_EPOCH_PRESET, 32'h0FFF_FFFF);
+    write_and_wait(REG_WINDOW_K, 32'd16);
+
+    // time runs 2,048 bins a cycle, so the stamp wraps every 512 cycles
+    stamp_rate = 2048;
+    stamp_base = 200000 - 2048 * cycle;
+    lag_max = 10000;
+    for (int n = 0; n < link_count; n++) begin
+      timeout_every[n] = 200000;
+      last_stamp[n] = virtual_stamp(n, cycle) - 20'd20000;
+    end
+    start_links(cycle + 4);
+    set_links(0, LINKS - 1, MODE_TRAFFIC, 72, 72);
+    wait_cycles(700);
+
+    // late hits and a late timeout event, 250,000 bins behind the time they arrive, which keeps
+    // them within half a wrap of the newest heads
+    late_hit(10, 1'b0);
+    wait_cycles(200);
+    late_hit(11, 1'b1);
+    wait_cycles(300);
+    for (int guard = 0; guard < 600; guard++) begin
+      if (virtual_stamp(0, cycle) > 20'd20000 && virtual_stamp(0, cycle) < 20'd60000)
+        break;
+      wait_cycles(1);
+    end
+    queue_hit(18, random_hit(20'hF0000, 1'b0), last_planned[18] + 9);
+    wait_cycles(400);
+
+    // equal stamps on four links
+    stamp = virtual_stamp(0, cycle) + 20'd40000;
+    foreach (tie_links[j]) begin
+      last_stamp[tie_links[j]] = stamp;
+      queue_hit(tie_links[j], random_hit(stamp, 1'b0), last_planned[tie_links[j]] + 9);
+    end
+    wait_cycles(600);
+
+    // Stamps exactly half a wrap apart are ordered by link alone, which is
+    // only consistent while every head holds one of the two values. So the
+    // run ends with every link holding S, and link 0 then brings S and
+    // S + 2^19 in turn, each meeting the S heads of all other links.
+    set_links(0, LINKS - 1, MODE_OFF, 72, 72);
+    links_quiet(2000);
+    status_dump();
+    wait_cycles(300);
+    stamp = last_stamp[0];
+    for (int n = 1; n < link_count; n++)
+      if (older(stamp, last_stamp[n]))
+        stamp = last_stamp[n];
+    stamp = stamp + 20'd5000;
+    for (int n = 0; n < link_count; n++)
+      queue_hit(n, fresh_hit(n, stamp, 1'b0), cycle + 4 + 2 * n);
+    wait_cycles(150);
+    for (int j = 0; j < 4; j++)
+      queue_hit(0, fresh_hit(0, j % 2 == 0 ? stamp + 20'(HALF_WRAP) : stamp, 1'b0), cycle + 4 + 36 * j);
+    wait_cycles(250);
+    drain_output(50);
+  endtask
+
+  // One link far ahead in time fills its queue and head buffer
+  task automatic run_overflow();
+    set_links(0, LINKS - 1, MODE_TRAFFIC, 36, 36);
+    for (int n = 0; n < link_count; n++)
+      timeout_every[n] = 1500 * BINS_PER_CYCLE;
+    ahead[5] = 1700 * BINS_PER_CYCLE;
+    ahead[22] = 1700 * BINS_PER_CYCLE;
+    timeout_every[5] = 0;
+    timeout_every[22] = 0;
+    start_links(cycle + 4);
+    wait_cycles(44 * 36);
+    mode[5] = MODE_OFF;
+    mode[22] = MODE_OFF;
+    wait_cycles(1000);
+    ahead[5] = 0;
+    ahead[22] = 0;
+    timeout_every[5] = 1500 * BINS_PER_CYCLE;
+    timeout_every[22] = 1500 * BINS_PER_CYCLE;
+    mode[5] = MODE_TRAFFIC;
+    mode[22] = MODE_TRAFFIC;
+    wait_cycles(1400);
+    $display("overflow: the model drops %0d hits of link 5 and %0d of link 22", u_model.drop_count(5),
+             u_model.drop_count(22));
+    if (u_model.drop_count(5) < 4 || u_model.drop_count(22) < 4)
+      bench_fail("the run did not fill the queues of links 5 and 22");
+    close_traffic();
+    drain_output(100);
+    status_dump();
+    drain_output(100);
+  endtask
+
+  // Long runs of old hits from one partition, timeout events from the rest.
+  // Every link but the holder holds a head; the partition fills behind it
+  // while the holder is empty, and the holder's event lets the run through.
+  task automatic run_burst();
+    int holders [5] = '{0, 1, 2, 8, 3};
+    int burst_items;
+    longint first;
+    longint last;
+    int seen;
+    int part;
+    int holder;
+    int next_holder;
+    logic [19:0] close;
+    set_links(0, LINKS - 1, MODE_IDLE, 36, 36);
+    for (int n = 0; n < link_count; n++)
+      timeout_every[n] = 0;
+    lag_max = 1000;
+    start_links(cycle + 4);
+    wait_cycles(40);
+    close = virtual_stamp(0, cycle);
+    for (int n = 0; n < link_count; n++)
+      queue_hit(n, fresh_hit(n, next_stamp(n, close + (n == holders[0] ? 20'd1000 : 20'd5000)), 1'b1),
+                cycle + 4 + n);
+    wait_cycles(100);
+    for (int round = 0; round < 4; round++) begin
+      part = (round + 1) % 4;
+      holder = holders[round];
+      next_holder = holders[round+1];
+      set_links(8 * part, 8 * part + 7, MODE_TRAFFIC, 36, 36);
+      wait_cycles(700);
+      set_links(8 * part, 8 * part + 7, MODE_OFF, 36, 36);
+      links_quiet(200);
+
+      // closing heads: the next holder's is the oldest, so it is left empty
+      close = virtual_stamp(0, cycle) + 20'd2000;
+      for (int n = 0; n < link_count; n++)
+        if (n != holder)
+          queue_hit(n, fresh_hit(n, next_stamp(n, close + (n == next_holder ? 20'd0 : 20'd5000)), 1'b1),
+                    cycle + 4 + n);
+      wait_cycles(60);
+      capture_time.delete();
+      capture_word.delete();
+      capture_on = 1'b1;
+      queue_hit(holder, fresh_hit(holder, next_stamp(holder, close + 20'd5000), 1'b1), cycle + 4);
+      wait_cycles(400);
+      capture_on = 1'b0;
+
+      first = -1;
+      burst_items = 0;
+      seen = 0;
+      foreach (capture_word[j]) begin
+        if (capture_word[j][63:62] == 2'b00 && capture_word[j][59:55] / 8 == part && !capture_word[j][0]) begin
+          if (first < 0)
+            first = capture_time[j];
+          last = capture_time[j];
+          burst_items++;
+        end
+      end
+      foreach (capture_time[j])
+        if (first >= 0 && capture_time[j] >= first && capture_time[j] <= last)
+          seen++;
+      $display("burst from partition %0d: %0d hits, %0d words in %0d cycles", part, burst_items, seen,
+               last - first + 1);
+      if (burst_items < 100 || real'(seen) < 0.95 * real'(last - first + 1))
+        bench_fail($sformatf("burst from partition %0d: %0d hits, %0d words in %0d cycles", part, burst_items,
+                             seen, last - first + 1));
+    end
+    close_traffic();
+    drain_output(100);
+  endtask
+
+  // Reset in traffic at each word phase of link 9, then accesses in the first cycle after reset
+  task automatic run_reset();
+    longint first;
+    set_links(0, LINKS - 1, MODE_TRAFFIC, 36, 36);
+    for (int n = 0; n < link_count; n++)
+      timeout_every[n] = 1500 * BINS_PER_CYCLE;
+    start_links(cycle + 4);
+    wait_cycles(500);
+    for (int phase = 0; phase < 4; phase++) begin
+      // wait for word 'phase' of a hit on link 9
+      for (int guard = 0; guard < 100; guard++) begin
+        if (last_sent[9] == cycle && words[9].size() == 3 - phase)
+          break;
+        @(negedge clk);
+      end
+      rst_n = 1'b0;
+      wait_cycles(3);
+      release_reset();
+      wait_cycles(700);
+    end
+
+    // reset with a data word, a configuration word and a toggling ready in the first cycle after it
+    @(negedge clk);
+    rst_n = 1'b0;
+    ready_mode = READY_TOGGLE;
+    wait_cycles(4);
+    first = cycle + 1 + 3;
+    for (int n = 0; n < link_count; n++) begin
+      clear_link(n);
+      pause_until[n] = first + 40;
+    end
+    queue_hit(9, fresh_hit(9, next_stamp(9, virtual_stamp(9, first)), 1'b0), first);
+    pause_until[9] = first;
+    next_item[9] = first + 36;
+    config_write(REG_WINDOW_K, 32'd14);
+    while (control_words.size() > 0)
+      words[0].push_back(control_words.pop_front());
+    words[0][0].at = 32'(first);
+    pause_until[0] = first;
+    release_reset();
+    wait_cycles(60);
+    ready_mode = READY_HIGH;
+    wait_cycles(700);
+    close_traffic();
+    drain_output(100);
+    status_dump();
+    drain_output(100);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Main
+
+  initial begin
+    link_count = LINKS;
+    attempts = 50;
+    cycle = 0;
+    watchdog = 60000;
+    bench_errors = 0;
+    measure_from = 0;
+    measure_to = 0;
+    latency_on = 1'b0;
+    rst_n = 1'b1;
+    link_data = '0;
+    link_k = '0;
+    link_valid = '0;
+    out_ready = 1'b1;
+    ready_mode = READY_HIGH;
+    ready_period = 1;
+    transfers = 0;
+    hits_seen = 0;
+    capture_on = 1'b0;
+    blocked_until = 0;
+    control_sent = 0;
+    hits_sent = 0;
+    lag_max = 2940;
+    stamp_base = 5000;
+    stamp_rate = BINS_PER_CYCLE;
+    for (int n = 0; n < link_count; n++) begin
+      mode[n] = MODE_OFF;
+      gap_low[n] = 36;
+      gap_high[n] = 36;
+      next_item[n] = 0;
+      last_planned[n] = 0;
+      last_sent[n] = -100;
+      pause_until[n] = 0;
+      last_stamp[n] = '0;
+      last_timeout[n] = '0;
+      timeout_every[n] = 1500 * BINS_PER_CYCLE;
+      ahead[n] = 0;
+      last_hit[n] = '0;
+      drop_word[n] = -1;
+      k_inside[n] = -1;
+      flip_bit[n] = -1;
+    end
+    if (!$value$plusargs("test=%s", test))
+      test = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    random_state = 64'h9E37_79B9_7F4A_7C15 ^ 64'(seed);
+    void'(random32());
+    $display("run %s, seed %0d, clock %0.3f ns", test, seed, period_ns);
+
+    // The reset needs a falling edge after the synchronizers have filled, or
+    // flops behind a closed clock gate keep their power-up state in
+    // simulation.
+    wait_cycles(4);
+    if (test != "idle")
+      reset_pulse(5);
+    case (test)
+      "workload": begin watchdog = 12000; run_workload(); end
+      "latency": begin watchdog = 6000; run_latency(); end
+      "idle": begin watchdog = 9000; run_idle(); end
+      "stall": begin watchdog = 17000; run_stall(); end
+      "silent": begin watchdog = 14000; run_silent(); end
+      "framing": begin watchdog = 8000; run_framing(); end
+      "crc": begin watchdog = 7000; run_crc(); end
+      "config": begin watchdog = 15000; run_config(); end
+      "wrap": begin watchdog = 9000; run_wrap(); end
+      "overflow": begin watchdog = 8000; run_overflow(); end
+      "burst": begin watchdog = 9000; run_burst(); end
+      "reset": begin watchdog = 9000; run_reset(); end
+      default: bench_fail($sformatf("unknown run %s", test));
+    endcase
+
+    u_model.finish();
+    $display("run %s: %0d cycles, %0d output words, %0d model notes", test, cycle, u_model.words_observed,
+             u_model.notes);
+    $display("FIGURE cycles %0d", cycle);
+    if (u_model.errors == 0 && bench_errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("run %s: %0d model differences, %0d bench failures", test, u_model.errors, bench_errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  end
+
+endmodule
