@@ -344,6 +344,36 @@ Address   Name             Bits   Reset     Function
 (3,567 cycles) for the merge order to hold. The reset values leave a margin
 of about 1,100 and 2,500 cycles.
 
+Limits of the order guarantee
+-----------------------------
+
+The ordering models (:doc:`ordering_models`) found cases in which the rules
+above let two items meet more than half a wrap apart, or leave the epoch
+wrong. Until the rules change, the merge order and the 48-bit time are only
+guaranteed while none of these occurs:
+
+* A link disabled as silent is enabled again while hits that waited for it
+  are still queued, or a ``LINK_ENABLE`` write sets its bit in the cycle of
+  its timeout. The waiting hits can then wait two silent limits.
+* A CRC-flagged timeout event restarts the silent timer, so a link that sends
+  only timeout events, one of them corrupted, can hold the merge for half a
+  wrap.
+* A CRC-flagged hit whose good predecessor was dropped at a full queue
+  carries that hit's stamp and does not move the reference, so a later item
+  between the reference and that stamp leaves on time after it.
+* The output stays congested for repeated stall bounds (a receiver reading
+  about one word in eight at peak input), since discarding ends at 128 words.
+* The silent limit, the stall bound and the spread of lag between links'
+  stamps and their arrival add up to half a wrap. With the reset values that
+  leaves about 120 cycles (17,800 bins) for the spread. With
+  ``SILENT_LIMIT`` at 0 a dead link holds the merge until it is disabled by
+  a write.
+* Every link is disabled or silent for half a wrap, so no item shows the
+  wraps in between, and the epoch can then be off by whole wraps.
+
+A link disabled in the cycle in which its head is popped lets the popped hit
+go on. It is not counted as flushed.
+
 Status registers
 ----------------
 
