@@ -1,4 +1,4 @@
-# Layout of the partition and the top through placement
+# Layout of the partition and the top: placement, clock tree, routing, GDS and views
 
 ifndef PNR
 include tools/pnr.mk
@@ -96,3 +96,75 @@ floorplan-check: $(PART)/place/evb_part.def $(TOP)/place/evb_top.def $(PART_VIEW
 	  grep -E '^(PASS|FAIL) |passed, .* failed|rror' build/$$level/place/floorplan_check.log; \
 	done; \
 	exit $$status
+
+# Clock tree, routing, GDS and views
+# The top reads the partition's routed views and merges its GDS.
+
+.PHONY: cts-part route-part final-part layout-part cts-top route-top final-top layout-top
+
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM := RM_IHPSG13_2P_256x32_c2_bm_bist
+KIT_LEF := $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(KIT)/sg13g2_sram/lef/$(SRAM).lef
+KIT_GDS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_sram/gds/$(SRAM).gds
+GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
+ROUTED_VIEWS := $(PART)/views/evb_part.lef $(foreach corner,slow typ fast,$(PART)/views/evb_part_$(corner).lib)
+
+cts-part: $(PART)/cts/evb_part.png
+route-part: $(PART)/route/evb_part.png
+final-part: $(PART)/final/evb_part.gds $(PART)/final/evb_part.png $(ROUTED_VIEWS)
+layout-part: cts-part route-part final-part
+cts-top: $(TOP)/cts/evb_top.png
+route-top: $(TOP)/route/evb_top.png
+final-top: $(TOP)/final/evb_top.gds $(TOP)/final/evb_top.png
+layout-top: cts-top route-top final-top
+
+# $(1) level, $(2) DEF, $(3) GDS, $(4) LEF files besides the kit's, $(5) layouts besides the kit's
+define gds
+$(3): $(2) flow/common/gds.py $(4) $(5)
+	@echo "layout $(1) gds"
+	@$(GDS_PYTHON) flow/common/gds.py --def $(2) --lef $(KIT_LEF) $(4) --gds $(KIT_GDS) $(5) \
+	  --map $(PLATFORM)/sg13g2.map --out $(3) > $(3).log 2>&1 || { tail -20 $(3).log; exit 1; }
+endef
+
+# partition
+$(eval $(call stage,evb_part,cts/evb_part,flow/evb_part/cts.tcl,\
+  flow/common/closing.tcl tools/pnr.mk $(PART)/place/evb_part.odb $(PART_SDC),$(PART_ENV),\
+  $(PART)/cts/evb_part.odb $(PART)/cts/evb_part.def))
+$(eval $(call stage,evb_part,route/evb_part,flow/evb_part/route.tcl,\
+  flow/common/closing.tcl $(PART)/cts/evb_part.odb $(PART_SDC),$(PART_ENV),\
+  $(PART)/route/evb_part.odb $(PART)/route/evb_part.def))
+$(eval $(call stage,evb_part,final/evb_part,flow/evb_part/finish.tcl,\
+  flow/common/closing.tcl $(PART)/route/evb_part.odb $(PART_SDC),$(PART_ENV),\
+  $(PART)/final/evb_part.odb $(PART)/final/evb_part.def $(PART)/final/evb_part.v $(PART)/final/evb_part.spef))
+$(eval $(call gds,evb_part,$(PART)/final/evb_part.def,$(PART)/final/evb_part.gds))
+
+# Each view is written in a session of its own, so that no corner's
+# libraries leak into another's.
+PART_VIEW_INPUTS := flow/common/closing.tcl $(PART)/final/evb_part.odb $(PART)/final/evb_part.spef $(PART_SDC)
+$(eval $(call stage,evb_part,views/lef,flow/common/views.tcl,$(PART_VIEW_INPUTS),\
+  $(PART_ENV) LEVEL=evb_part VIEW=lef,$(PART)/views/evb_part.lef))
+$(foreach corner,slow typ fast,$(eval $(call stage,evb_part,views/$(corner),flow/common/views.tcl,$(PART_VIEW_INPUTS),\
+  $(PART_ENV) LEVEL=evb_part VIEW=$(corner),$(PART)/views/evb_part_$(corner).lib)))
+
+# top
+TOP_ROUTED_ENV := $(TOP_ENV) PARTITION_VIEWS=$(PART)/views
+$(eval $(call stage,evb_top,cts/evb_top,flow/evb_top/cts.tcl,\
+  flow/common/closing.tcl tools/pnr.mk $(TOP)/place/evb_top.odb $(TOP_SDC) $(ROUTED_VIEWS),$(TOP_ROUTED_ENV),\
+  $(TOP)/cts/evb_top.odb $(TOP)/cts/evb_top.def))
+$(eval $(call stage,evb_top,route/evb_top,flow/evb_top/route.tcl,\
+  flow/common/closing.tcl $(TOP)/cts/evb_top.odb $(TOP_SDC) $(ROUTED_VIEWS),$(TOP_ROUTED_ENV),\
+  $(TOP)/route/evb_top.odb $(TOP)/route/evb_top.def))
+$(eval $(call stage,evb_top,final/evb_top,flow/evb_top/finish.tcl,\
+  flow/common/closing.tcl $(TOP)/route/evb_top.odb $(TOP_SDC) $(ROUTED_VIEWS),$(TOP_ROUTED_ENV),\
+  $(TOP)/final/evb_top.odb $(TOP)/final/evb_top.def $(TOP)/final/evb_top.v $(TOP)/final/evb_top.spef))
+$(eval $(call gds,evb_top,$(TOP)/final/evb_top.def,$(TOP)/final/evb_top.gds,\
+  $(PART)/views/evb_part.lef,$(PART)/final/evb_part.gds))
+
+# pictures
+$(eval $(call picture,evb_part,$(PART)/cts/evb_part.def,$(PART)/cts/evb_part.png))
+$(eval $(call picture,evb_part,$(PART)/route/evb_part.def,$(PART)/route/evb_part.png))
+$(eval $(call picture,evb_part,$(PART)/final/evb_part.def,$(PART)/final/evb_part.png))
+$(eval $(call picture,evb_top,$(TOP)/cts/evb_top.def,$(TOP)/cts/evb_top.png,PARTITION_VIEWS=$(PART)/views))
+$(eval $(call picture,evb_top,$(TOP)/route/evb_top.def,$(TOP)/route/evb_top.png,PARTITION_VIEWS=$(PART)/views))
+$(eval $(call picture,evb_top,$(TOP)/final/evb_top.def,$(TOP)/final/evb_top.png,PARTITION_VIEWS=$(PART)/views))
