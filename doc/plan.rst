@@ -350,8 +350,8 @@ be popped ``HEAD_DEPTH`` times in four cycles.
 ============ ==================================
 HEAD_DEPTH   Rate of a run from one link
 ============ ==================================
-2            0.5 items a cycle
-3 (planned)  0.75 items a cycle
+2 (chosen)   0.5 items a cycle
+3            0.75 items a cycle
 4            1 item a cycle
 ============ ==================================
 
@@ -747,8 +747,12 @@ with their load and select logic (an estimate). It is planned at 3 and
 allowed from 2 to 4, and the throughput does not change over that range. It
 is set from the first synthesis count so that, with the measured growth
 through placement, the partition comes nearest 17,000 placed cells and the
-block nearest 79,000. The count and the chosen depth will come from the first
-synthesis run of the partition and are recorded with that run.
+block nearest 79,000. At depth 3 the partition synthesized to 22,750 cells
+and routed to 29,677, and at depth 2 it synthesized to 20,285
+(:doc:`../runs/r03_head_depth`). Both lie above 17,000, so the depth is 2,
+the nearest. The gap to the estimate comes mostly from the pending-hit
+registers of the front ends and from register enables that synthesis builds
+as feedback multiplexers, since it infers no fine clock gates yet.
 
 Verification
 ------------

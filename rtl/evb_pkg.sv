@@ -1,7 +1,7 @@
 package evb_pkg;
 
   // sizing
-  parameter int HEAD_DEPTH = 3;
+  parameter int HEAD_DEPTH = 2;
   parameter int LINKS_PER_PART = 8;
   parameter int QUEUE_SLOTS = 32;
 

@@ -13,6 +13,8 @@ Run                         Level        Stage        WNS (ns)   TNS (ns)   Hold
 :doc:`r01_first_synthesis`  evb_top      synthesis    -0.16      -0.17      \-        \-        \-         200,797 (10,514 cells)
 :doc:`r02_first_placement`  evb_part     placement    +0.465     0          \-        \-        \-         500,038
 :doc:`r02_first_placement`  evb_top      placement    +0.740     0          \-        \-        \-         (estimate)
+:doc:`r04_first_route`      evb_part     GDS          +0.864     0          +0.094    0         0          543,616
+:doc:`r04_first_route`      evb_top      GDS          +0.909     0          +0.084    0         0          296,217
 =========================== ============ ============ ========== ========== ========= ========= ========== ==========================
 
 .. toctree::
@@ -20,3 +22,5 @@ Run                         Level        Stage        WNS (ns)   TNS (ns)   Hold
 
    r01_first_synthesis
    r02_first_placement
+   r03_head_depth
+   r04_first_route

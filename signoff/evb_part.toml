@@ -48,6 +48,16 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
+[[allow]]
+what = "constant_output"
+names = ["strm_data[0]", "strm_data[1]", "strm_data[2]", "strm_data[3]"]
+reason = "the stream item has 60 bits and the port 64; the interface fixes bits 3:0 at 0"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "the configuration bus is 32 bits wide for the top's registers, and the widest partition register, a link offset, takes bits 19:0"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
