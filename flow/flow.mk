@@ -168,3 +168,10 @@ $(eval $(call picture,evb_part,$(PART)/final/evb_part.def,$(PART)/final/evb_part
 $(eval $(call picture,evb_top,$(TOP)/cts/evb_top.def,$(TOP)/cts/evb_top.png,PARTITION_VIEWS=$(PART)/views))
 $(eval $(call picture,evb_top,$(TOP)/route/evb_top.def,$(TOP)/route/evb_top.png,PARTITION_VIEWS=$(PART)/views))
 $(eval $(call picture,evb_top,$(TOP)/final/evb_top.def,$(TOP)/final/evb_top.png,PARTITION_VIEWS=$(PART)/views))
+
+# README picture of the whole block, from the top's GDS
+PYTHON_EXE ?= python3
+.PHONY: doc-picture
+doc-picture: $(TOP)/final/evb_top.gds flow/common/gds_picture.py
+	$(PYTHON_EXE) flow/common/gds_picture.py $(TOP)/final/evb_top.gds \
+	  $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp doc/evb_top.png 900
