@@ -23,13 +23,14 @@ bench: | $(BUILD)
 	$(SIGNOFF) run signoff/evb_top.toml --only lock,design,bench,mutants
 	$(SIGNOFF) run signoff/evb_part.toml --only lock,design,bench,mutants
 
-# constraints and taps before routing, on each level's placed DEF
+# constraints and taps before routing, on each level's placed DEF; the top
+# takes the placed partition's views
 .PHONY: early-part early-top
 early-part: place-part
 	$(SIGNOFF) run signoff/evb_part.toml --early $(BUILD)/evb_part/place/evb_part.def
 
 PLACED_PART_VIEWS := -D part_lef=$(BUILD)/evb_part/place/evb_part.lef \
-  $(foreach corner,slow typ fast,-D part_$(corner)=$(BUILD)/evb_part/place/evb_part_slow.lib)
+  $(foreach corner,slow typ fast,-D part_$(corner)=$(BUILD)/evb_part/place/evb_part_$(corner).lib)
 
 early-top: place-top
 	$(SIGNOFF) run signoff/evb_top.toml --early $(BUILD)/evb_top/place/evb_top.def $(PLACED_PART_VIEWS)

@@ -13,11 +13,12 @@ PART_SHIFT_SDC := constraints/evb_part_shift.sdc constraints/evb_part_ports.sdc
 TOP_SDC := constraints/evb_top_func.sdc constraints/evb_top_ports.sdc
 TOP_SHIFT_SDC := constraints/evb_top_shift.sdc constraints/evb_top_ports.sdc
 PART_VIEWS := $(PART)/place/evb_part.lef $(PART)/place/evb_part_slow.lib
+PART_CORNER_VIEWS := $(PART)/place/evb_part_typ.lib $(PART)/place/evb_part_fast.lib
 
 .PHONY: place-part place-top floorplan-check FORCE
 
 place-part: $(PART)/place/evb_part.png $(PART)/floorplan/evb_part_grid.png \
-  $(PART)/place/evb_part_shift.timing.rpt $(PART_VIEWS)
+  $(PART)/place/evb_part_shift.timing.rpt $(PART_VIEWS) $(PART_CORNER_VIEWS)
 place-top: $(TOP)/place/evb_top.png $(TOP)/floorplan/evb_top_grid.png \
   $(TOP)/place/evb_top_shift.timing.rpt
 
@@ -53,6 +54,9 @@ $(eval $(call stage,evb_part,place/evb_part,flow/evb_part/place.tcl,\
   $(PART)/place/evb_part.odb $(PART)/place/evb_part.def $(PART)/place/evb_part.v))
 $(eval $(call stage,evb_part,place/views,flow/evb_part/views.tcl,\
   $(PART)/place/evb_part.odb $(PART_SDC),$(PART_ENV),$(PART_VIEWS)))
+$(foreach corner,typ fast,$(eval $(call stage,evb_part,place/views_$(corner),flow/evb_part/views.tcl,\
+  $(PART)/place/evb_part.odb $(PART_SDC) flow/common/closing.tcl,$(PART_ENV) VIEW=$(corner),\
+  $(PART)/place/evb_part_$(corner).lib)))
 $(eval $(call stage,evb_part,place/shift,flow/common/timing.tcl,\
   $(PART)/place/evb_part.odb $(PART_SHIFT_SDC),\
   LEVEL=evb_part MODE=shift MODE_SDC=$(firstword $(PART_SHIFT_SDC)),\

@@ -2,8 +2,8 @@ include = "signoff/evb_top.limits.toml"
 design = "designs/evb_top.json"
 
 # The partition's views come from its routed layout. An early run, which
-# judges no slack, takes the placed partition's abstract and slow model for
-# every corner (see the Makefile).
+# judges no slack, takes the placed partition's abstract and models (see the
+# Makefile).
 [vars]
 part_lef = "build/evb_part/views/evb_part.lef"
 part_slow = "build/evb_part/views/evb_part_slow.lib"
