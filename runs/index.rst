@@ -15,6 +15,8 @@ Run                         Level        Stage        WNS (ns)   TNS (ns)   Hold
 :doc:`r02_first_placement`  evb_top      placement    +0.740     0          \-        \-        \-         (estimate)
 :doc:`r04_first_route`      evb_part     GDS          +0.864     0          +0.094    0         0          543,616
 :doc:`r04_first_route`      evb_top      GDS          +0.909     0          +0.084    0         0          296,217
+:doc:`r05_depth2_layout`    evb_part     GDS          +0.845     0          +0.072    0         0          494,446
+:doc:`r05_depth2_layout`    evb_top      GDS          +0.871     0          +0.091    0         0          297,669
 =========================== ============ ============ ========== ========== ========= ========= ========== ==========================
 
 .. toctree::
@@ -24,3 +26,4 @@ Run                         Level        Stage        WNS (ns)   TNS (ns)   Hold
    r02_first_placement
    r03_head_depth
    r04_first_route
+   r05_depth2_layout
