@@ -44,6 +44,7 @@ module evb_cfg
   // link 0 tap
   evb_clock_gate u_tap_gate (
     .clk(clk),
+    .rst_n(rst_n),
     .enable(link_valid || tap_valid),
     .test_enable(scan_en),
     .gated_clk(tap_clk)

@@ -87,8 +87,8 @@ module evb_head_buf
   assign wake = !enable && valid[0];
 
   // Loads are qualified by the link enable upstream, so a closed leaf stays empty.
-  assert property (@(posedge core_clk) !(load && !enable));
-  assert property (@(posedge core_clk) !(pop && !out_valid));
-  assert property (@(posedge core_clk) !(load && !pop && valid[HEAD_DEPTH-1]));
+  assert property (@(posedge core_clk) disable iff (!rst_n) !(load && !enable));
+  assert property (@(posedge core_clk) disable iff (!rst_n) !(pop && !out_valid));
+  assert property (@(posedge core_clk) disable iff (!rst_n) !(load && !pop && valid[HEAD_DEPTH-1]));
 
 endmodule

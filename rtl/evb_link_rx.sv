@@ -46,6 +46,7 @@ module evb_link_rx
 
   evb_clock_gate u_capture_gate (
     .clk(clk),
+    .rst_n(rst_n),
     .enable(link_valid),
     .test_enable(scan_en),
     .gated_clk(capture_clk)

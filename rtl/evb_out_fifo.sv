@@ -53,6 +53,7 @@ module evb_out_fifo
   // memories
   evb_sram_2p u_sram_high (
     .clk(clk),
+    .rst_n(rst_n),
     .write_enable(sram_write),
     .write_addr(write_slot),
     .write_data(write_word[63:32]),
@@ -63,6 +64,7 @@ module evb_out_fifo
 
   evb_sram_2p u_sram_low (
     .clk(clk),
+    .rst_n(rst_n),
     .write_enable(sram_write),
     .write_addr(write_slot),
     .write_data(write_word[31:0]),
@@ -105,6 +107,7 @@ module evb_out_fifo
   // because it arrives late in the cycle, so the enable is a clock gate.
   evb_clock_gate u_capture_gate (
     .clk(clk),
+    .rst_n(rst_n),
     .enable(capture_load),
     .test_enable(scan_en),
     .gated_clk(capture_clk)
@@ -127,7 +130,7 @@ module evb_out_fifo
   end
 
   // writers wait while full
-  assert property (@(posedge clk) !(sram_write && full));
+  assert property (@(posedge clk) disable iff (!rst_n) !(sram_write && full));
 
   assign busy = stored != '0 || read_pending || capture_valid || head_valid;
 

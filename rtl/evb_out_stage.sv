@@ -37,6 +37,7 @@ module evb_out_stage (
   // out_ready port register
   evb_clock_gate u_ready_gate (
     .clk(clk),
+    .rst_n(rst_n),
     .enable(out_ready != ready_seen),
     .test_enable(scan_en),
     .gated_clk(ready_clk)

@@ -48,6 +48,7 @@ module evb_part
 
   evb_clock_gate u_core_gate (
     .clk(clk),
+    .rst_n(part_rst_n),
     .enable(core_wake),
     .test_enable(scan_en),
     .gated_clk(core_clk)
@@ -59,6 +60,7 @@ module evb_part
 
   evb_clock_gate u_ready_gate (
     .clk(clk),
+    .rst_n(part_rst_n),
     .enable(strm_ready ^ ready_q),
     .test_enable(scan_en),
     .gated_clk(ready_clk)

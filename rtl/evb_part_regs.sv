@@ -40,6 +40,7 @@ module evb_part_regs
 
   evb_clock_gate u_cfg_gate (
     .clk(clk),
+    .rst_n(rst_n),
     .enable(cfg_valid),
     .test_enable(scan_en),
     .gated_clk(cfg_clk)
@@ -47,6 +48,7 @@ module evb_part_regs
 
   evb_clock_gate u_stat_gate (
     .clk(clk),
+    .rst_n(rst_n),
     .enable(stat_valid),
     .test_enable(scan_en),
     .gated_clk(stat_clk)

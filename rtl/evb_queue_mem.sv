@@ -73,6 +73,7 @@ module evb_queue_mem
 
   evb_sram_2p u_sram_high (
     .clk(core_clk),
+    .rst_n(rst_n),
     .write_enable(write_valid),
     .write_addr(write_addr),
     .write_data(write_word[63:32]),
@@ -83,6 +84,7 @@ module evb_queue_mem
 
   evb_sram_2p u_sram_low (
     .clk(core_clk),
+    .rst_n(rst_n),
     .write_enable(write_valid),
     .write_addr(write_addr),
     .write_data(write_word[31:0]),
@@ -92,9 +94,9 @@ module evb_queue_mem
   );
 
   // grants are one-hot, never to a full, empty or disabled queue
-  assert property (@(posedge core_clk) $onehot0(write_grant) && write_valid == |write_grant);
-  assert property (@(posedge core_clk) !(|(write_grant & (full | ~enable))));
-  assert property (@(posedge core_clk) $onehot0(read_grant) && read_valid == |read_grant);
-  assert property (@(posedge core_clk) !(|(read_grant & (empty | ~enable))));
+  assert property (@(posedge core_clk) disable iff (!rst_n) $onehot0(write_grant) && write_valid == |write_grant);
+  assert property (@(posedge core_clk) disable iff (!rst_n) !(|(write_grant & (full | ~enable))));
+  assert property (@(posedge core_clk) disable iff (!rst_n) $onehot0(read_grant) && read_valid == |read_grant);
+  assert property (@(posedge core_clk) disable iff (!rst_n) !(|(read_grant & (empty | ~enable))));
 
 endmodule

@@ -108,6 +108,7 @@ module evb_refill
   // no enable mux in front and is clocked through its own gate instead.
   evb_clock_gate u_capture_gate (
     .clk(core_clk),
+    .rst_n(rst_n),
     .enable(issue_valid),
     .test_enable(scan_en),
     .gated_clk(capture_clk)

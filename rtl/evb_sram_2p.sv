@@ -3,6 +3,7 @@
 // read.
 module evb_sram_2p (
   input  logic        clk,
+  input  logic        rst_n,
   input  logic        write_enable,
   input  logic [7:0]  write_addr,
   input  logic [31:0] write_data,
@@ -11,8 +12,9 @@ module evb_sram_2p (
   output logic [31:0] read_data
 );
 
-  // The macro has no conflict handling, so both ports on one word is a design fault.
-  assert property (@(posedge clk) !(write_enable && read_enable && write_addr == read_addr));
+  // The macro has no conflict handling, so both ports on one word is a design
+  // fault. The reset only quiets the check while the controllers are reset.
+  assert property (@(posedge clk) disable iff (!rst_n) !(write_enable && read_enable && write_addr == read_addr));
 
   RM_IHPSG13_2P_256x32_c2_bm_bist u_macro (
     .A_CLK(clk),

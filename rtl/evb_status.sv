@@ -175,6 +175,7 @@ module evb_status
 
   evb_clock_gate u_flags_gate (
     .clk(clk),
+    .rst_n(rst_n),
     .enable(part_flags_now != part_flags),
     .test_enable(scan_en),
     .gated_clk(flags_clk)

@@ -70,6 +70,7 @@ module evb_strm_in
 
     evb_clock_gate u_slot_gate (
       .clk(clk),
+      .rst_n(rst_n),
       .enable(strm_valid && write_slot == 2'(slot)),
       .test_enable(scan_en),
       .gated_clk(slot_clk)
@@ -98,6 +99,7 @@ module evb_strm_in
   // marked empty.
   evb_clock_gate u_head_gate (
     .clk(clk),
+    .rst_n(rst_n),
     .enable(head_wake),
     .test_enable(scan_en),
     .gated_clk(head_clk)
@@ -117,6 +119,7 @@ module evb_strm_in
 
   evb_clock_gate u_control_gate (
     .clk(clk),
+    .rst_n(rst_n),
     .enable(control_wake),
     .test_enable(scan_en),
     .gated_clk(control_clk)
@@ -147,6 +150,6 @@ module evb_strm_in
   end
 
   // credit bound
-  assert property (@(posedge clk) !(queue_write && !queue_read && queue_count == 2'(QUEUE_DEPTH)));
+  assert property (@(posedge clk) disable iff (!rst_n) !(queue_write && !queue_read && queue_count == 2'(QUEUE_DEPTH)));
 
 endmodule

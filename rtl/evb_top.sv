@@ -38,6 +38,7 @@ module evb_top
 
   evb_clock_gate u_spine_gate (
     .clk(clk),
+    .rst_n(top_rst_n),
     .enable(spine_wake),
     .test_enable(scan_en),
     .gated_clk(spine_clk)
