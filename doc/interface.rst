@@ -12,23 +12,23 @@ on its rising edge. Cycle numbers below count rising edges.
 Block ports
 -----------
 
-=============== ===== ====== =======================================================
-Port            Dir   Width  Function
-=============== ===== ====== =======================================================
-``clk``         in    1      functional clock, 136 MHz (25 MHz in scan shift)
-``rst_n``       in    1      asynchronous reset, active low
-``scan_en``     in    1      scan shift enable, 0 in functional mode
-``test_mode``   in    1      test mode, bypasses the reset synchronizers, 0 in use
-``scan_in``     in    18     scan chain inputs (chains 0-15 in the partitions)
-``scan_out``    out   18     scan chain outputs, 0 in the RTL
-``link_data``   in    512    link n word on bits 16n+15:16n
-``link_k``      in    32     link n K flag on bit n
-``link_valid``  in    32     link n word strobe on bit n
-``out_data``    out   64     output word
-``out_valid``   out   1      output word valid
-``out_ready``   in    1      receiver ready
-``status_flags`` out  8      sticky error flags and state, see below
-=============== ===== ====== =======================================================
+================ ===== ====== =======================================================
+Port             Dir   Width  Function
+================ ===== ====== =======================================================
+``clk``          in    1      functional clock, 136 MHz (25 MHz in scan shift)
+``rst_n``        in    1      asynchronous reset, active low
+``scan_en``      in    1      scan shift enable, 0 in functional mode
+``test_mode``    in    1      test mode, bypasses the reset synchronizers, 0 in use
+``scan_in``      in    18     scan chain inputs (chains 0-15 in the partitions)
+``scan_out``     out   18     scan chain outputs, 0 in the RTL
+``link_data``    in    512    link n word on bits 16n+15:16n
+``link_k``       in    32     link n K flag on bit n
+``link_valid``   in    32     link n word strobe on bit n
+``out_data``     out   64     output word
+``out_valid``    out   1      output word valid
+``out_ready``    in    1      receiver ready
+``status_flags`` out   8      sticky error flags and state, see below
+================ ===== ====== =======================================================
 
 Links
 -----
