@@ -12,6 +12,7 @@ include tools/pnr.mk
 include flow/flow.mk
 include model/model.mk
 include signoff/checks/checks.mk
+include signoff/checks/flat.mk
 
 $(BUILD):
 	mkdir -p $(BUILD)

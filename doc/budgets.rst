@@ -172,3 +172,127 @@ u_part2 out    5.0
 u_part3 in     5.0
 u_part3 out    5.0
 ============== ========== ============== ========== ==============
+
+Flat timing
+-----------
+
+Flat timing reads the top's routed netlist with the routed partition in each
+of its four places, so that every path across a partition pin is timed with
+the real clock trees and wires of both levels. ``make check-flat`` runs it in
+OpenSTA in ``build/flat``, one session for each mode and corner, and checks
+setup and hold in each. The sessions read the top's SDC of their mode with
+propagated clocks, so the top's own port delays count from the mean clock
+arrival of all registers in both levels.
+
+The partition's SPEF is read once for every copy (``read_spef -path``). It
+comes from sign-off's own extraction when a sign-off run holds the current
+partition layout. Otherwise, and for the top until it has such a run, the
+flow's nominal SPEF is taken with its capacitance scaled by 1.12 at the slow
+corner and 0.88 at the fast one, which is how sign-off derives its corners.
+
+The check fails on a negative slack in any mode and corner, on port register
+skew above its target, on a net with loads but no parasitics, on a
+missing input and on a session that gives no result. Port register skew is
+the spread of clock arrival over every register on a path through a link,
+stream, configuration or status pin of any copy, on both sides of the pin.
+Clock gates and SRAMs are left out, and each arrival is taken midway between
+the early and late arrival that the derates split.
+
+check-flat on the r05 layouts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partition took sign-off's extraction of its r05 layout, and the top the
+scaled flow SPEF. All four sessions passed, in about two minutes on four
+threads. Slack is in ns, setup at the slow corner and hold at the fast one.
+
+=============== ==== ======= ======= ======= ======= ======= ======= ======= =======
+Group           Dir  Setup, functional mode          Hold, functional mode
+--------------- ---- ------------------------------- -------------------------------
+\                    u_part0 u_part1 u_part2 u_part3 u_part0 u_part1 u_part2 u_part3
+=============== ==== ======= ======= ======= ======= ======= ======= ======= =======
+link            in   2.80    2.90    2.90    2.90    0.11    0.11    0.11    0.11
+stream          in   5.18    5.00    3.88    4.46    0.41    0.46    0.79    0.61
+stream          out  4.54    4.50    3.73    4.07    0.28    0.28    0.30    0.28
+configuration   in   3.55    3.82    2.67    2.66    0.35    0.39    0.43    0.44
+status          in   5.34    5.31    4.03    4.04    0.32    0.29    0.49    0.43
+status          out  3.89    4.26    4.22    4.27    0.33    0.32    0.44    0.45
+scan            in   1.27    1.26    1.39    1.22    0.21    0.28    0.15    0.32
+scan            out  1.46    1.29    1.41    1.14    0.39    0.46    0.42    0.53
+=============== ==== ======= ======= ======= ======= ======= ======= ======= =======
+
+In scan shift every group and port has the same hold slack as in functional
+mode, since both modes time the same paths and hold does not depend on the
+period. Setup in scan shift leaves the following slack.
+
+=============== ==== ======= ======= ======= =======
+Group           Dir  u_part0 u_part1 u_part2 u_part3
+=============== ==== ======= ======= ======= =======
+link            in   35.45   35.55   35.55   35.55
+stream          in   37.83   37.65   36.53   37.12
+stream          out  37.19   37.15   36.38   36.72
+configuration   in   36.20   36.47   35.32   35.31
+status          in   37.99   37.96   36.68   36.69
+status          out  36.54   36.91   36.87   36.92
+scan            in   33.92   33.91   34.04   33.87
+scan            out  34.11   33.94   34.06   33.79
+=============== ==== ======= ======= ======= =======
+
+The top's own block ports are listed below, with the worst path of the whole
+block for comparison.
+
+=============================== ========== ========== ==========
+Ports                           Setup,     Hold,      Setup,
+                                functional functional shift
+=============================== ========== ========== ==========
+``link_*``                      2.80       0.11       35.45
+``out_ready``                   2.63       0.17       35.28
+``out_data``, ``out_valid``     1.08       0.24       33.73
+``status_*``                    1.16       0.43       33.81
+every path                      0.80       0.05       31.63
+=============================== ========== ========== ==========
+
+The worst hold path of the block runs inside ``u_part1``, from a queue read
+pointer to an SRAM address pin. The partition timed alone in OpenSTA gives
+the same 0.05 ns on that path.
+
+Port register skew, in ns over 2,192 registers, is the same in both modes.
+The last column is the figure held to the target.
+
+=========== ======= ======= ======= ======= ======= =========
+Corner      u_part0 u_part1 u_part2 u_part3 evb_top All
+=========== ======= ======= ======= ======= ======= =========
+slow        0.140   0.140   0.140   0.140   0.141   0.285
+fast        0.072   0.072   0.072   0.072   0.047   0.085
+=========== ======= ======= ======= ======= ======= =========
+
+At the slow corner the copies' port registers see the clock 2.11 to 2.25 ns
+after the block's ``clk`` pin, and the top's 2.26 to 2.40 ns. The four copies
+match to within 1 ps, since they are identical inside and the top's tree
+reaches their clock pins at the same time.
+
+The next table shows how much of each budget the layouts use. It gives the
+latest arrival at each group's pins in functional mode at the slow corner,
+counted from the mean late clock arrival at the copy's registers, where the
+port delays start. An input is taken at the first cell inside the copy, and
+its limit is the input delay. An output is taken at the driving cell inside,
+and its limit is the cycle less the output delay and the setup uncertainty.
+
+=============== ==== ======= ======= ======= ======= ==========
+Group           Dir  u_part0 u_part1 u_part2 u_part3 Limit (ns)
+=============== ==== ======= ======= ======= ======= ==========
+link            in   3.16    3.03    3.03    3.03    3.5
+stream          in   1.02    1.19    2.29    1.74    4.41
+stream          out  1.37    1.39    1.45    1.41    2.72
+configuration   in   2.42    2.05    3.27    3.27    4.41
+status          in   0.91    0.93    2.10    2.10    4.41
+status          out  1.71    1.72    1.73    1.70    2.72
+scan            in   5.05    4.99    4.79    5.01    5.0
+scan            out  1.11    1.00    1.05    1.01    2.13
+=============== ==== ======= ======= ======= ======= ==========
+
+Only the scan inputs go past their budget, by up to 0.05 ns at ``u_part0``,
+because the top's buffered scan wiring takes a little more than its 1.0 ns.
+These paths still have 1.22 ns of slack or more, as the copies use little of
+their own share. In the stream, configuration and status groups the driving
+side leaves at least 0.99 ns of its share unused, and on the link inputs the
+top leaves 0.34 ns.
