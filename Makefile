@@ -36,9 +36,14 @@ PLACED_PART_VIEWS := -D part_lef=$(BUILD)/evb_part/place/evb_part.lef \
 early-top: place-top
 	$(SIGNOFF) run signoff/evb_top.toml --early $(BUILD)/evb_top/place/evb_top.def $(PLACED_PART_VIEWS)
 
+# the placed partition, scan stitched, against its RTL
+.PHONY: equiv-placed
+equiv-placed: place-part
+	$(MAKE) equiv-part EQ_NETLIST=$(BUILD)/evb_part/place/evb_part.v EQ_SCAN=1
+
 # what CI runs on every landing
 .PHONY: ci
-ci: bench place-part equiv-part early-part early-top floorplan-check
+ci: bench place-part equiv-placed early-part early-top floorplan-check
 
 .PHONY: all
 all: place-part place-top
