@@ -40,6 +40,8 @@ module evb_ref_model
   localparam int FIFO_PATH_WORDS = 256 + 3 + 2;
   localparam int DRAIN_SLACK = 6;
   localparam int MEASURE_DEADLINE = 150;
+  localparam int HOLD_LIMIT = 200;
+  localparam int ENABLE_SLACK = 16;
   localparam int MAX_HYPOTHESES = 256;
   localparam int MAX_EXPANDED = 4096;
   localparam int MAX_STREAM_ERRORS = 40;
@@ -159,6 +161,7 @@ module evb_ref_model
   logic [19:0] offset [LINKS];
   logic        silent_flag [LINKS];
   longint      timer_start [LINKS];
+  longint      enabled_at [LINKS];
   longint      last_pop [LINKS];
   logic        moved_valid [LINKS];
   int          moved_index [LINKS];
@@ -169,6 +172,7 @@ module evb_ref_model
   change_t     counter_history [LINKS*4][$];
   change_t     state_history [PARTS][$];
   int          optional_made [LINKS];
+  logic        whole_flush [LINKS];
   int          flush_groups;
 
   // Configuration seen on link 0
@@ -199,6 +203,8 @@ module evb_ref_model
   logic [63:0] prev_data;
   longint      present_time;
   int          idle_cycles;
+  int          quiet_cycles;
+  logic        hold_reported;
   longint      rebase;
   longint      written_estimate;
   logic        estimate_valid;
@@ -306,12 +312,14 @@ module evb_ref_model
       offset[n] = '0;
       silent_flag[n] = 1'b0;
       timer_start[n] = now;
+      enabled_at[n] = -1000000;
       last_pop[n] = -1000;
       moved_valid[n] = 1'b0;
       moved_index[n] = 0;
       store[n].delete();
       waiting_valid[n] = 1'b0;
       optional_made[n] = 0;
+      whole_flush[n] = 1'b0;
       for (int kind = 0; kind < 4; kind++) begin
         counter[n][kind] = '0;
         counter_history[4*n+kind].delete();
@@ -341,6 +349,8 @@ module evb_ref_model
     prev_ready = 1'b0;
     prev_data = '0;
     idle_cycles = 0;
+    quiet_cycles = 0;
+    hold_reported = 1'b0;
     rebase = reads - eager_words;
     written_estimate = reads;
     estimate_valid = 1'b1;
@@ -462,15 +472,18 @@ module evb_ref_model
 
   function automatic void flush(input int n);
     int kept;
+    int limit;
     item_t item;
     item_t rest [$];
     kept = 0;
+    limit = whole_flush[n] ? 0 : FLUSH_OPTIONAL;
+    whole_flush[n] = 1'b0;
     flush_groups++;
     foreach (store[n][j]) begin
       item = store[n][j];
       if (item.optional) begin
         rest.push_back(item);
-      end else if (kept < FLUSH_OPTIONAL) begin
+      end else if (kept < limit) begin
         // The oldest hits may already be in the merge tree, which delivers them.
         item.optional = 1'b1;
         item.grouped = 1'b1;
@@ -528,6 +541,7 @@ module evb_ref_model
     prev_group_good[n] = 1'b0;
     slide[n] = 1'b0;
     timer_start[n] = now;
+    enabled_at[n] = now;
   endfunction
 
   function automatic void set_enable(input int n, input logic value);
@@ -547,17 +561,17 @@ module evb_ref_model
     merged_now = 0;
     forever begin
       best = -1;
-      for (int n = 0; n < link_count; n++) begin
-        if (store[n].size() == 0) begin
-          if (enabled[n])
-            return;
-          continue;
-        end
-        if (best < 0 || goes_first(store[n][0].payload[55:36], n, store[best][0].payload[55:36], best))
+      for (int n = 0; n < link_count; n++)
+        if (store[n].size() > 0
+            && (best < 0 || goes_first(store[n][0].payload[55:36], n, store[best][0].payload[55:36], best)))
           best = n;
-      end
       if (best < 0)
         return;
+      // A link enabled a moment ago does not hold hits delivered before it,
+      // which may have passed its closed head buffer in the tree already.
+      for (int n = 0; n < link_count; n++)
+        if (enabled[n] && store[n].size() == 0 && longint'(store[best][0].word_time) > enabled_at[n] + ENABLE_SLACK)
+          return;
       item = store[best].pop_front();
       item.merge_time = 32'(now);
       words = eager_take(item);
@@ -590,6 +604,37 @@ module evb_ref_model
         waiting_valid[best] = 1'b0;
         moved_valid[best] = 1'b1;
         moved_index[best] = store[best].size() - 1;
+      end
+    end
+  endfunction
+
+  // The output must not run idle while a merged hit waits. Only hits that
+  // every hypothesis writes are judged, so no optional hits, no timeout
+  // events and no discarding.
+  function automatic void hold_check();
+    longint newest;
+    item_t item;
+    quiet_cycles = out_valid ? 0 : quiet_cycles + 1;
+    if (out_valid)
+      hold_reported = 1'b0;
+    if (stream_lost || hold_reported || quiet_cycles < HOLD_LIMIT)
+      return;
+    newest = merged_base;
+    foreach (hypotheses[j]) begin
+      if (hypotheses[j].mode != 2'd0)
+        return;
+      if (longint'(hypotheses[j].pos) > newest)
+        newest = longint'(hypotheses[j].pos);
+    end
+    for (longint index = newest; index < merged_base + merged.size(); index++) begin
+      item = merged_at(index);
+      if (longint'(item.merge_time) + HOLD_LIMIT > now)
+        break;
+      if (!item.optional && !item.payload[11]) begin
+        hold_reported = 1'b1;
+        fail($sformatf("output idle for %0d cycles, but the hit of link %0d with stamp %h merged in cycle %0d is not out",
+                       quiet_cycles, item.link, item.payload[55:36], item.merge_time));
+        return;
       end
     end
   endfunction
@@ -1576,6 +1621,16 @@ module evb_ref_model
     return int'(counter[n][COUNT_DROP]);
   endfunction
 
+  function automatic logic hit_waiting(input int n);
+    return waiting_valid[n];
+  endfunction
+
+  // The bench knows that none of the link's hits can have left its head
+  // buffer, so the next flush drops every hit the link holds.
+  function automatic void expect_whole_flush(input int n);
+    whole_flush[n] = 1'b1;
+  endfunction
+
   function automatic logic link_enabled(input int n);
     return enabled[n];
   endfunction
@@ -1671,6 +1726,7 @@ module evb_ref_model
           record_state(p);
         silent_timers();
         merge();
+        hold_check();
       end
       sample_flags();
     end

@@ -19,6 +19,13 @@ module evb_tb;
     logic        hit_end;
   } link_word_t;
 
+  // Fault applied to one planned hit of a link
+  typedef struct packed {
+    logic       k_before;
+    logic       corrupt;
+    logic [5:0] bit_index;
+  } fault_t;
+
   // Pins
   logic         clk;
   logic         rst_n;
@@ -59,14 +66,15 @@ module evb_tb;
   logic [19:0] last_timeout [LINKS];
   longint      timeout_every [LINKS];
   longint      ahead [LINKS];
-  logic [63:0] last_hit [LINKS];
+  logic [15:0] sent_tail [LINKS][$];
   int          drop_word [LINKS];
   int          k_inside [LINKS];
-  int          flip_bit [LINKS];
+  fault_t      faults [LINKS][$];
   longint      lag_max;
   longint      stamp_base;
   longint      stamp_rate;
   longint      blocked_until;
+  longint      quiet_until;
   longint      control_sent;
   longint      hits_sent;
   logic [511:0] next_data;
@@ -144,23 +152,73 @@ module evb_tb;
     return make_hit(stamp, 10'(random32()), 5'(random32()), 9'(random32()), timeout, 11'(random32()));
   endfunction
 
-  // A hit whose misaligned neighbours with the previous hit of the link
-  // all fail the CRC, so that a slipped word can never frame a good hit.
-  function automatic logic [63:0] fresh_hit(input int n, input logic [19:0] stamp, input logic timeout);
+  // The last data words that the link presents, sent or queued, since its last K word
+  function automatic void link_tail(input int n, output logic [15:0] tail [$]);
+    tail = sent_tail[n];
+    foreach (words[n][j]) begin
+      if (words[n][j].k) begin
+        tail.delete();
+      end else begin
+        tail.push_back(words[n][j].data);
+        if (tail.size() > 3)
+          void'(tail.pop_front());
+      end
+    end
+  endfunction
+
+  // Every four consecutive words of a run that take in a new word, other than
+  // the whole hit, fail the CRC
+  function automatic logic misframes_bad(input logic [15:0] run [$], input int first_new, input int whole);
+    int start;
+    start = first_new > 3 ? first_new - 3 : 0;
+    for (int s = start; s + 3 < run.size(); s++)
+      if (s != whole && crc_good({run[s], run[s+1], run[s+2], run[s+3]}))
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // Whether the words of a hit, with a word left out at drop_at and a K word
+  // before word k_at, frame a good CRC only where the whole hit lies
+  function automatic logic clean_hit(input int n, input logic [63:0] hit, input int drop_at, input int k_at);
+    logic [15:0] run [$];
+    int first_new;
+    int whole;
+    link_tail(n, run);
+    first_new = run.size();
+    whole = -1;
+    for (int j = 0; j < 4; j++) begin
+      if (j == k_at) begin
+        if (!misframes_bad(run, first_new, -1))
+          return 1'b0;
+        run.delete();
+        first_new = 0;
+      end
+      if (j == 0 && drop_at < 0 && k_at <= 0)
+        whole = run.size();
+      if (j != drop_at)
+        run.push_back(hit[63-16*j -: 16]);
+    end
+    return misframes_bad(run, first_new, whole);
+  endfunction
+
+  // A hit that no slipped or dropped word can frame into a good CRC. Word 0
+  // is the top of the stamp, so only a stamp that may move (by 16 bins at a
+  // time) can clear a window that ends on it.
+  function automatic logic [63:0] fresh_hit(input int n, input logic [19:0] stamp, input logic timeout,
+                                            input int drop_at = -1, input int k_at = -1, input int flip_at = -1,
+                                            input logic movable = 1'b0);
     logic [63:0] hit;
-    logic [127:0] pair;
-    logic clean;
     for (int attempt = 0; attempt < attempts; attempt++) begin
+      if (movable && attempt > 0 && attempt % 8 == 0)
+        stamp = stamp + 20'd16;
       hit = random_hit(stamp, timeout);
-      pair = {last_hit[n], hit};
-      clean = 1'b1;
-      for (int shift = 1; shift < 4; shift++)
-        if (crc_good(pair[127 - 16*shift -: 64]))
-          clean = 1'b0;
-      if (clean)
+      if (flip_at >= 0)
+        hit[flip_at] = !hit[flip_at];
+      if (clean_hit(n, hit, drop_at, k_at))
         break;
     end
-    last_hit[n] = hit;
+    if (movable && older(last_stamp[n], stamp))
+      last_stamp[n] = stamp;
     return hit;
   endfunction
 
@@ -200,6 +258,7 @@ module evb_tb;
     logic [19:0] now_stamp;
     logic timeout;
     logic [63:0] hit;
+    fault_t fault;
     int slot;
     first = next_item[n];
     if (first < cycle + 2)
@@ -216,11 +275,12 @@ module evb_tb;
     end else begin
       stamp = next_stamp(n, now_stamp - 20'(random_range(0, lag_max)));
     end
-    hit = fresh_hit(n, stamp, timeout);
-    if (flip_bit[n] >= 0) begin
-      hit[flip_bit[n]] = !hit[flip_bit[n]];
-      flip_bit[n] = -1;
-    end
+    fault = '0;
+    if (faults[n].size() > 0)
+      fault = faults[n].pop_front();
+    if (fault.k_before)
+      k_inside[n] = 0;
+    hit = fresh_hit(n, stamp, timeout, drop_word[n], k_inside[n], fault.corrupt ? int'(fault.bit_index) : -1, 1'b1);
     slot = 0;
     for (int j = 0; j < 4; j++) begin
       if (j == k_inside[n]) begin
@@ -262,7 +322,7 @@ module evb_tb;
         else if (mode[n] == MODE_IDLE && timeout_due(n))
           plan_item(n, 1'b1);
       end
-      if (at < blocked_until || at < pause_until[n] || at < last_sent[n] + 9)
+      if (at < blocked_until || at < pause_until[n] || at < last_sent[n] + 9 || (n != 0 && at < quiet_until))
         continue;
       if (words[n].size() > 0 && longint'(words[n][0].at) <= at) begin
         w = words[n].pop_front();
@@ -270,6 +330,13 @@ module evb_tb;
         next_k[n] = w.k;
         next_data[16*n +: 16] = w.data;
         last_sent[n] = at;
+        if (w.k) begin
+          sent_tail[n].delete();
+        end else begin
+          sent_tail[n].push_back(w.data);
+          if (sent_tail[n].size() > 3)
+            void'(sent_tail[n].pop_front());
+        end
         if (w.control)
           control_sent = at;
         if (w.hit_end)
@@ -279,6 +346,7 @@ module evb_tb;
         next_k[n] = 1'b1;
         next_data[16*n +: 16] = {K_IDLE, 8'(random32())};
         last_sent[n] = at;
+        sent_tail[n].delete();
       end
     end
   endfunction
@@ -359,9 +427,9 @@ module evb_tb;
 
   // Releases rst_n at the next falling edge. Edges 1 and 2 after the release
   // are still in reset, and the driver plans one edge ahead, so the links are
-  // held from now until edge 3.
-  task automatic release_reset();
-    blocked_until = cycle + 1 + 3;
+  // held from now until edge 3, or until an earlier edge to test the blind edges.
+  task automatic release_reset(input int open_edge = 3);
+    blocked_until = cycle + 1 + open_edge;
     @(negedge clk);
     rst_n = 1'b1;
   endtask
@@ -413,11 +481,38 @@ module evb_tb;
     wait_cycles(12);
   endtask
 
+  // A write that enables links takes effect a few cycles after its last K
+  // word, and the model cannot tell whether a hit completed in between passed
+  // the merge before the new links held it. So no link but link 0 sends a word
+  // from the start of the write until 20 cycles after it. Link 0 needs no
+  // pause, because its own words keep its hits 36 cycles or more from the last
+  // K word of the write.
+  task automatic quiet_write(input logic [7:0] address, input logic [31:0] data);
+    quiet_until = 64'h7FFF_FFFF_FFFF_FFFF;
+    config_write(address, data);
+    control_wait();
+    quiet_until = control_sent + 20;
+  endtask
+
   task automatic links_quiet(input longint limit);
     logic busy;
     for (longint guard = 0; guard < limit; guard++) begin
       busy = control_words.size() > 0;
       for (int n = 0; n < link_count; n++)
+        if (words[n].size() > 0)
+          busy = 1'b1;
+      if (!busy)
+        break;
+      @(negedge clk);
+    end
+  endtask
+
+  // Waits until the given links have sent every word planned for them
+  task automatic links_sent(input int first, input int last, input int step);
+    logic busy;
+    for (int guard = 0; guard < 100; guard++) begin
+      busy = 1'b0;
+      for (int n = first; n <= last; n += step)
         if (words[n].size() > 0)
           busy = 1'b1;
       if (!busy)
@@ -438,7 +533,6 @@ module evb_tb;
         newest = last_stamp[n];
     for (int n = 0; n < link_count; n++) begin
       last_stamp[n] = newest + 20'd2000;
-      last_hit[n] = '0;
       queue_k(n, K_IDLE, 8'h00, cycle + 2 + n);
       queue_hit(n, fresh_hit(n, newest + 20'd2000, 1'b1), cycle + 11 + n);
     end
@@ -666,9 +760,46 @@ module evb_tb;
       bench_fail($sformatf("%0d discarding episodes seen, expected 2", u_model.discard_episodes));
   endtask
 
-  // Silent links: one link, a whole partition, and one link among idle neighbours
+  function automatic void restart_links(input int first, input int last);
+    for (int n = first; n <= last; n++) begin
+      queue_k(n, K_IDLE, 8'h00, cycle + 2 + n - first);
+      next_item[n] = cycle + 12 + n - first;
+    end
+    set_links(first, last, MODE_TRAFFIC, 85, 95);
+  endfunction
+
+  // Silent links: enables rewritten, one link, whole partitions, and one link among idle neighbours
   task automatic run_silent();
     longint last;
+
+    // LINK_ENABLE rewritten with every bit set keeps silent links enabled well past a short limit
+    write_and_wait(REG_SILENT_LIMIT, 32'd20);
+    for (int round = 0; round < 5; round++) begin
+      for (int p = 0; p < PARTS; p++)
+        config_write(REG_LINK_ENABLE + 8'(p), 32'hFF);
+      control_wait();
+    end
+
+    // once the writes stop, every link but link 0, which sends timeout events, is disabled
+    queue_k(0, K_IDLE, 8'h00, cycle + 2);
+    timeout_every[0] = 100 * BINS_PER_CYCLE;
+    last_timeout[0] = virtual_stamp(0, cycle) - 20'(timeout_every[0]);
+    mode[0] = MODE_IDLE;
+    wait_cycles(450);
+    for (int n = 1; n < link_count; n++)
+      if (u_model.link_enabled(n))
+        bench_fail($sformatf("link %0d still enabled 450 cycles after the last LINK_ENABLE write", n));
+    status_dump();
+    while (u_model.dump_words_left() > 0)
+      @(negedge clk);
+    control(K_CLEAR, 8'h00);
+    control_wait();
+    write_and_wait(REG_SILENT_LIMIT, 32'd150);
+    for (int p = 0; p < PARTS; p++)
+      config_write(REG_LINK_ENABLE + 8'(p), 32'hFF);
+    control_wait();
+    wait_cycles(12);
+
     set_links(0, LINKS - 1, MODE_TRAFFIC, 85, 95);
     for (int n = 0; n < link_count; n++)
       timeout_every[n] = 1500 * BINS_PER_CYCLE;
@@ -681,22 +812,42 @@ module evb_tb;
     if (u_model.link_enabled(13))
       bench_fail("link 13 still enabled after 2,700 silent cycles");
     write_and_wait(8'h21, 32'hFF);
-    last_hit[13] = '0;
     queue_k(13, K_IDLE, 8'h00, cycle + 2);
     next_item[13] = cycle + 12;
     mode[13] = MODE_TRAFFIC;
     wait_cycles(300);
 
-    // partition 2 stops
-    set_links(16, 23, MODE_OFF, 85, 95);
+    // partitions 2 and 3 stop
+    set_links(16, 31, MODE_OFF, 85, 95);
     wait_cycles(2700);
-    write_and_wait(8'h22, 32'hFF);
-    for (int n = 16; n < 24; n++) begin
-      last_hit[n] = '0;
-      queue_k(n, K_IDLE, 8'h00, cycle + 2 + n);
-      next_item[n] = cycle + 12 + n;
-    end
-    set_links(16, 23, MODE_TRAFFIC, 85, 95);
+    quiet_write(8'h22, 32'hFF);
+    quiet_write(8'h23, 32'hFF);
+    wait_cycles(12);
+    restart_links(16, 31);
+    wait_cycles(300);
+
+    // partitions 0 and 1 stop under a short limit, link 0 included
+    write_and_wait(REG_SILENT_LIMIT, 32'd40);
+    set_links(0, 15, MODE_OFF, 85, 95);
+    wait_cycles(900);
+    for (int n = 0; n < 16; n++)
+      if (u_model.link_enabled(n))
+        bench_fail($sformatf("link %0d still enabled 900 cycles after it stopped", n));
+
+    // Links enabled without a word since are disabled again by a write. Link 0
+    // stays off, so nothing but the closing of the partitions wakes them.
+    quiet_write(8'h20, 32'hFE);
+    quiet_write(8'h21, 32'hFF);
+    wait_cycles(60);
+    config_write(8'h20, 32'h00);
+    config_write(8'h21, 32'h00);
+    control_wait();
+    wait_cycles(400);
+    write_and_wait(REG_SILENT_LIMIT, 32'd150);
+    quiet_write(8'h20, 32'hFF);
+    quiet_write(8'h21, 32'hFF);
+    wait_cycles(12);
+    restart_links(0, 15);
     wait_cycles(300);
 
     // link 27 dies while its neighbours send only timeout events
@@ -711,6 +862,33 @@ module evb_tb;
     drain_output(100);
     status_dump();
     drain_output(100);
+  endtask
+
+  // The last word of every link of partitions first_part and first_part + 1 is
+  // a K word before the links are disabled. The other partitions carry the
+  // traffic meanwhile, so the two must close. The links come back without a
+  // K word, which the first hit after the enable must not count as following.
+  task automatic partitions_off_after_k(input int first_part);
+    int first;
+    int last;
+    first = 8 * first_part;
+    last = first + 15;
+    set_links(first, last, MODE_OFF, 36, 36);
+    links_sent(first, last, 1);
+    for (int n = first; n <= last; n++)
+      queue_k(n, K_IDLE, 8'h00, cycle + 2 + n - first);
+    wait_cycles(30);
+    config_write(REG_LINK_ENABLE + 8'(first_part), 32'h00);
+    config_write(REG_LINK_ENABLE + 8'(first_part + 1), 32'h00);
+    control_wait();
+    wait_cycles(300);
+    quiet_write(REG_LINK_ENABLE + 8'(first_part), 32'hFF);
+    quiet_write(REG_LINK_ENABLE + 8'(first_part + 1), 32'hFF);
+    wait_cycles(12);
+    for (int n = first; n <= last; n++)
+      next_item[n] = cycle + 4 + 2 * (n - first);
+    set_links(first, last, MODE_TRAFFIC, 36, 36);
+    wait_cycles(500);
   endtask
 
   // Framing faults without reset: a dropped word, K words inside hits, disable and enable
@@ -751,7 +929,6 @@ module evb_tb;
     config_write(8'h20, 32'hFF);
     control_wait();
     clear_link(3);
-    last_hit[3] = '0;
     queue_k(3, K_IDLE, 8'h00, control_sent + 12);
     next_item[3] = control_sent + 21;
     pause_until[3] = control_sent + 12;
@@ -760,6 +937,18 @@ module evb_tb;
     drop_word[11] = 3;
     k_inside[12] = 1;
     wait_cycles(400);
+
+    // every link loses a word and slides back into step, then every link sees a K word inside a hit
+    for (int n = 0; n < link_count; n++)
+      drop_word[n] = n % 4;
+    wait_cycles(600);
+    for (int n = 0; n < link_count; n++)
+      k_inside[n] = 1 + n % 3;
+    wait_cycles(300);
+
+    // two partitions at a time switched off right after a K word on every link
+    partitions_off_after_k(0);
+    partitions_off_after_k(2);
     for (int n = 0; n < link_count; n++)
       if (!u_model.link_in_sync(n))
         bench_fail($sformatf("link %0d has not found its framing again", n));
@@ -771,10 +960,17 @@ module evb_tb;
 
   // CRC faults: stamp bits 18 and 19, other bits, and two in a row
   task automatic corrupt_next(input int n, input int bit_index);
-    flip_bit[n] = bit_index;
-    while (flip_bit[n] >= 0)
+    faults[n].push_back('{k_before: 1'b0, corrupt: 1'b1, bit_index: 6'(bit_index)});
+    while (faults[n].size() > 0)
       @(negedge clk);
   endtask
+
+  function automatic logic faults_pending();
+    for (int n = 0; n < link_count; n++)
+      if (faults[n].size() > 0)
+        return 1'b1;
+    return 1'b0;
+  endfunction
 
   task automatic run_crc();
     set_links(0, LINKS - 1, MODE_TRAFFIC, 36, 36);
@@ -801,6 +997,20 @@ module evb_tb;
     wait_cycles(400);
     corrupt_next(22, 55);
     wait_cycles(300);
+
+    // on every link two failures in a row, then while hunting a bad hit and a good hit, each after a K word
+    for (int n = 0; n < link_count; n++) begin
+      faults[n].push_back('{k_before: 1'b0, corrupt: 1'b1, bit_index: 6'(8 + (n * 5) % 56)});
+      faults[n].push_back('{k_before: 1'b0, corrupt: 1'b1, bit_index: 6'((n * 11) % 64)});
+      faults[n].push_back('{k_before: 1'b1, corrupt: 1'b1, bit_index: 6'(20 + n)});
+      faults[n].push_back('{k_before: 1'b1, corrupt: 1'b0, bit_index: 6'd0});
+    end
+    while (faults_pending())
+      @(negedge clk);
+    wait_cycles(300);
+    for (int n = 0; n < link_count; n++)
+      if (!u_model.link_in_sync(n))
+        bench_fail($sformatf("link %0d did not sync on the good hit after its K word", n));
     close_traffic();
     drain_output(100);
     status_dump();
@@ -908,6 +1118,45 @@ module evb_tb;
     queue_hit(n, random_hit(virtual_stamp(n, first + 27) - 20'd250000, timeout), first);
   endtask
 
+  function automatic void queue_all(input logic [19:0] stamp);
+    longint first;
+    for (int n = 0; n < link_count; n++) begin
+      first = cycle + 4 + n;
+      if (first < last_planned[n] + 9)
+        first = last_planned[n] + 9;
+      queue_hit(n, fresh_hit(n, stamp, 1'b0), first);
+      last_stamp[n] = stamp;
+    end
+  endfunction
+
+  // Links of one parity hold S while the others bring S + 2^19 + 2^b for b
+  // = 0 to 18, each older than S by a little under half a wrap and one bit
+  // apart from it in the low bits. The anchor A has its low 19 bits at 1, so
+  // S has them at 0, and no item is older than the reference. Every link
+  // then closes a quarter of half a wrap after S.
+  task automatic near_half_sweep(inout logic [19:0] last, input int older_parity);
+    logic [19:0] anchor;
+    logic [19:0] hold;
+    if (last[18:0] < 19'd2)
+      last = last + 20'd16;
+    anchor = {last[19], 19'd0} + 20'(HALF_WRAP) + 20'd1;
+    queue_all(anchor);
+    wait_cycles(100);
+    hold = anchor + 20'(HALF_WRAP) - 20'd1;
+    for (int n = 0; n < link_count; n++) begin
+      if (n % 2 == older_parity) begin
+        for (int b = 0; b < 19; b++)
+          queue_hit(n, random_hit(anchor - 20'd1 + (20'd1 << b), 1'b0), cycle + 4 + n + 36 * b);
+      end else begin
+        queue_hit(n, random_hit(hold, 1'b0), cycle + 4 + n);
+      end
+    end
+    wait_cycles(19 * 36 + 40);
+    last = hold + 20'(HALF_WRAP / 4);
+    queue_all(last);
+    wait_cycles(100);
+  endtask
+
   task automatic run_wrap();
     logic [19:0] stamp;
     int tie_links [4] = '{3, 8, 17, 30};
@@ -916,7 +1165,7 @@ module evb_tb;
       timeout_every[n] = 0;
     start_links(cycle + 4);
     wait_cycles(40);
-    write_and_wait(REG_EPOCH_PRESET, 32'h0FFF_FFFF);
+    write_and_wait(REG_EPOCH_PRESET, 32'h0FFF_FFFE);
     write_and_wait(REG_WINDOW_K, 32'd16);
 
     // time runs 2,048 bins a cycle, so the stamp wraps every 512 cycles
@@ -953,6 +1202,12 @@ module evb_tb;
     end
     wait_cycles(600);
 
+    // presets whose carries run through many bits, each followed by two wraps
+    write_and_wait(REG_EPOCH_PRESET, 32'h0000_01FE);
+    wait_cycles(1100);
+    write_and_wait(REG_EPOCH_PRESET, 32'h00FF_FFFE);
+    wait_cycles(1100);
+
     // Stamps exactly half a wrap apart are ordered by link alone, which is
     // only consistent while every head holds one of the two values. So the
     // run ends with every link holding S, and link 0 then brings S and
@@ -972,10 +1227,78 @@ module evb_tb;
     for (int j = 0; j < 4; j++)
       queue_hit(0, fresh_hit(0, j % 2 == 0 ? stamp + 20'(HALF_WRAP) : stamp, 1'b0), cycle + 4 + 36 * j);
     wait_cycles(250);
+
+    // every leaf node compares heads half a wrap and one bit apart, the older on either side
+    stamp = stamp + 20'd1000;
+    queue_all(stamp);
+    wait_cycles(100);
+    near_half_sweep(stamp, 1);
+    near_half_sweep(stamp, 0);
     drain_output(50);
   endtask
 
-  // One link far ahead in time fills its queue and head buffer
+  // Links of one parity run far ahead while their neighbours in the merge
+  // tree stay behind. A node moves only the older of its two heads, so the
+  // hits of these links stay in their head buffers and queues, which fill,
+  // and a hit waits in each front end. The counts are read while the links
+  // drop, then a reset or a disable ends the phase. A disable drops every
+  // hit the links hold.
+  task automatic fill_queues(input int parity, input logic end_with_reset);
+    for (int n = parity; n < link_count; n += 2) begin
+      ahead[n] = 2800 * BINS_PER_CYCLE;
+      timeout_every[n] = 0;
+    end
+    wait_cycles(40 * 36);
+    for (int n = parity; n < link_count; n += 2)
+      if (!u_model.hit_waiting(n))
+        bench_fail($sformatf("no hit waits in the front end of link %0d", n));
+    status_dump();
+    while (u_model.dump_words_left() > 0)
+      @(negedge clk);
+
+    if (end_with_reset) begin
+      @(negedge clk);
+      rst_n = 1'b0;
+      wait_cycles(3);
+      for (int n = 0; n < link_count; n++)
+        clear_link(n);
+    end else begin
+      // no hit may complete while the disable is on its way
+      for (int n = parity; n < link_count; n += 2)
+        mode[n] = MODE_OFF;
+      links_sent(parity, link_count - 1, 2);
+      for (int n = parity; n < link_count; n += 2)
+        u_model.expect_whole_flush(n);
+      for (int p = 0; p < PARTS; p++)
+        config_write(REG_LINK_ENABLE + 8'(p), parity == 1 ? 32'h55 : 32'hAA);
+      control_wait();
+      wait_cycles(30);
+    end
+    for (int n = parity; n < link_count; n += 2) begin
+      ahead[n] = 0;
+      timeout_every[n] = 1500 * BINS_PER_CYCLE;
+      last_stamp[n] = virtual_stamp(n, cycle) - 20'(lag_max);
+    end
+
+    if (end_with_reset) begin
+      release_reset();
+    end else begin
+      status_dump();
+      while (u_model.dump_words_left() > 0)
+        @(negedge clk);
+      for (int p = 0; p < PARTS; p++)
+        quiet_write(REG_LINK_ENABLE + 8'(p), 32'hFF);
+      wait_cycles(12);
+      for (int n = parity; n < link_count; n += 2) begin
+        queue_k(n, K_IDLE, 8'h00, cycle + 2 + n);
+        next_item[n] = cycle + 11 + n;
+        mode[n] = MODE_TRAFFIC;
+      end
+    end
+    wait_cycles(500);
+  endtask
+
+  // Links far ahead in time fill their queues and head buffers
   task automatic run_overflow();
     set_links(0, LINKS - 1, MODE_TRAFFIC, 36, 36);
     for (int n = 0; n < link_count; n++)
@@ -1000,10 +1323,45 @@ module evb_tb;
              u_model.drop_count(22));
     if (u_model.drop_count(5) < 4 || u_model.drop_count(22) < 4)
       bench_fail("the run did not fill the queues of links 5 and 22");
+
+    // every odd link, then every even link, with a hit waiting behind a full queue, ended by a reset
+    // and then by a disable
+    fill_queues(1, 1'b1);
+    fill_queues(0, 1'b1);
+    fill_queues(1, 1'b0);
+    fill_queues(0, 1'b0);
     close_traffic();
     drain_output(100);
     status_dump();
     drain_output(100);
+  endtask
+
+  // Every link but the holder queues five hits of nearly one stamp, and the
+  // runs of the links are staggered in time, so that after the holder's
+  // release each run leaves its partition back to back while the refill
+  // reads for that link alone. The holder is empty on entry and the next
+  // holder is left empty.
+  task automatic single_link_runs(input int holder, input int next_holder);
+    logic [19:0] base;
+    logic [19:0] stamp;
+    base = virtual_stamp(0, cycle) + 20'd3000;
+    for (int n = 0; n < link_count; n++)
+      if (older(base, last_stamp[n]))
+        base = last_stamp[n] + 20'd1000;
+    for (int n = 0; n < link_count; n++) begin
+      if (n == holder)
+        continue;
+      stamp = base + 20'(64 * (4 * (n % 8) + n / 8));
+      for (int j = 0; j < 5; j++)
+        queue_hit(n, fresh_hit(n, next_stamp(n, stamp + 20'(j)), 1'b0), cycle + 4 + n + 36 * j);
+    end
+    wait_cycles(220);
+    queue_hit(holder, fresh_hit(holder, next_stamp(holder, base + 20'd4000), 1'b1), cycle + 4);
+    wait_cycles(60);
+    for (int n = 0; n < link_count; n++)
+      if (n != next_holder && n != holder)
+        queue_hit(n, fresh_hit(n, next_stamp(n, base + 20'd5000), 1'b1), cycle + 4 + n);
+    wait_cycles(300);
   endtask
 
   // Long runs of old hits from one partition, timeout events from the rest.
@@ -1073,6 +1431,10 @@ module evb_tb;
         bench_fail($sformatf("burst from partition %0d: %0d hits, %0d words in %0d cycles", part, burst_items,
                              seen, last - first + 1));
     end
+
+    // runs from single links, with holder 3 and then holder 12
+    single_link_runs(holders[4], 12);
+    single_link_runs(12, 3);
     close_traffic();
     drain_output(100);
   endtask
@@ -1080,6 +1442,7 @@ module evb_tb;
   // Reset in traffic at each word phase of link 9, then accesses in the first cycle after reset
   task automatic run_reset();
     longint first;
+    longint last_blind;
     set_links(0, LINKS - 1, MODE_TRAFFIC, 36, 36);
     for (int n = 0; n < link_count; n++)
       timeout_every[n] = 1500 * BINS_PER_CYCLE;
@@ -1120,6 +1483,28 @@ module evb_tb;
     wait_cycles(60);
     ready_mode = READY_HIGH;
     wait_cycles(700);
+
+    // words on edge 2 after the release, the last one in reset, which every level must ignore:
+    // a status request on link 0, a K word before a good hit on even links, and the first word
+    // of a hit on odd links
+    @(negedge clk);
+    rst_n = 1'b0;
+    blocked_until = cycle + 1000000;
+    wait_cycles(10);
+    last_blind = cycle + 3;
+    for (int n = 0; n < link_count; n++) begin
+      clear_link(n);
+      pause_until[n] = last_blind;
+      if (n % 2 == 0) begin
+        queue_k(n, n == 0 ? K_STATUS : K_IDLE, 8'h00, last_blind);
+        queue_hit(n, fresh_hit(n, next_stamp(n, virtual_stamp(n, last_blind)), 1'b0), last_blind + 9);
+      end else begin
+        queue_hit(n, fresh_hit(n, next_stamp(n, virtual_stamp(n, last_blind)), 1'b0), last_blind);
+      end
+      next_item[n] = last_blind + 45;
+    end
+    release_reset(2);
+    wait_cycles(700);
     close_traffic();
     drain_output(100);
     status_dump();
@@ -1138,7 +1523,7 @@ module evb_tb;
     measure_from = 0;
     measure_to = 0;
     latency_on = 1'b0;
-    rst_n = 1'b1;
+    rst_n = 1'b0;
     link_data = '0;
     link_k = '0;
     link_valid = '0;
@@ -1149,6 +1534,7 @@ module evb_tb;
     hits_seen = 0;
     capture_on = 1'b0;
     blocked_until = 0;
+    quiet_until = 0;
     control_sent = 0;
     hits_sent = 0;
     lag_max = 2940;
@@ -1166,10 +1552,8 @@ module evb_tb;
       last_timeout[n] = '0;
       timeout_every[n] = 1500 * BINS_PER_CYCLE;
       ahead[n] = 0;
-      last_hit[n] = '0;
       drop_word[n] = -1;
       k_inside[n] = -1;
-      flip_bit[n] = -1;
     end
     if (!$value$plusargs("test=%s", test))
       test = "workload";
@@ -1179,9 +1563,7 @@ module evb_tb;
     void'(random32());
     $display("run %s, seed %0d, clock %0.3f ns", test, seed, period_ns);
 
-    // The reset needs a falling edge after the synchronizers have filled, or
-    // flops behind a closed clock gate keep their power-up state in
-    // simulation.
+    // Reset is held from time 0, so that no assertion judges the power-up state
     wait_cycles(4);
     if (test != "idle")
       reset_pulse(5);
@@ -1190,12 +1572,12 @@ module evb_tb;
       "latency": begin watchdog = 6000; run_latency(); end
       "idle": begin watchdog = 9000; run_idle(); end
       "stall": begin watchdog = 17000; run_stall(); end
-      "silent": begin watchdog = 14000; run_silent(); end
-      "framing": begin watchdog = 8000; run_framing(); end
+      "silent": begin watchdog = 22000; run_silent(); end
+      "framing": begin watchdog = 12000; run_framing(); end
       "crc": begin watchdog = 7000; run_crc(); end
       "config": begin watchdog = 15000; run_config(); end
-      "wrap": begin watchdog = 9000; run_wrap(); end
-      "overflow": begin watchdog = 8000; run_overflow(); end
+      "wrap": begin watchdog = 12000; run_wrap(); end
+      "overflow": begin watchdog = 24000; run_overflow(); end
       "burst": begin watchdog = 9000; run_burst(); end
       "reset": begin watchdog = 9000; run_reset(); end
       default: bench_fail($sformatf("unknown run %s", test));
