@@ -29,3 +29,4 @@ Run                          Level    Stage     WNS (ns) TNS (ns) Hold (ns) Over
    r04_first_route
    r05_depth2_layout
    r06_partition_signoff
+   r07_mutants
