@@ -6,19 +6,22 @@ record. Slack is at the slow corner with 5% OCV and the SDC's uncertainty,
 hold at the fast corner once the clock tree exists. Area is standard-cell
 area without fill. A dash means the stage was not reached.
 
-============================ ======== ========= ======== ======== ========= ======== === ======================
-Run                          Level    Stage     WNS (ns) TNS (ns) Hold (ns) Overflow DRC Area (um2)
-============================ ======== ========= ======== ======== ========= ======== === ======================
-:doc:`r01_first_synthesis`   evb_part synthesis -0.32    -1.40    \-        \-       \-  392,040 (22,750 cells)
-:doc:`r01_first_synthesis`   evb_top  synthesis -0.16    -0.17    \-        \-       \-  200,797 (10,514 cells)
-:doc:`r02_first_placement`   evb_part placement +0.465   0        \-        \-       \-  500,038
-:doc:`r02_first_placement`   evb_top  placement +0.740   0        \-        \-       \-  (estimate)
-:doc:`r04_first_route`       evb_part GDS       +0.864   0        +0.094    0        0   543,616
-:doc:`r04_first_route`       evb_top  GDS       +0.909   0        +0.084    0        0   296,217
-:doc:`r05_depth2_layout`     evb_part GDS       +0.845   0        +0.072    0        0   494,446
-:doc:`r05_depth2_layout`     evb_top  GDS       +0.871   0        +0.091    0        0   297,669
-:doc:`r06_partition_signoff` evb_part sign-off  +0.826   0        +0.048    0        0   494,446
-============================ ======== ========= ======== ======== ========= ======== === ======================
+============================ ======== ============ ======== ======== ========= ======== === ======================
+Run                          Level    Stage        WNS (ns) TNS (ns) Hold (ns) Overflow DRC Area (um2)
+============================ ======== ============ ======== ======== ========= ======== === ======================
+:doc:`r01_first_synthesis`   evb_part synthesis    -0.32    -1.40    \-        \-       \-  392,040 (22,750 cells)
+:doc:`r01_first_synthesis`   evb_top  synthesis    -0.16    -0.17    \-        \-       \-  200,797 (10,514 cells)
+:doc:`r02_first_placement`   evb_part placement    +0.465   0        \-        \-       \-  500,038
+:doc:`r02_first_placement`   evb_top  placement    +0.740   0        \-        \-       \-  (estimate)
+:doc:`r04_first_route`       evb_part GDS          +0.864   0        +0.094    0        0   543,616
+:doc:`r04_first_route`       evb_top  GDS          +0.909   0        +0.084    0        0   296,217
+:doc:`r05_depth2_layout`     evb_part GDS          +0.845   0        +0.072    0        0   494,446
+:doc:`r05_depth2_layout`     evb_top  GDS          +0.871   0        +0.091    0        0   297,669
+:doc:`r06_partition_signoff` evb_part sign-off     +0.826   0        +0.048    0        0   494,446
+:doc:`r08_top_reroute`       evb_part GDS          +0.824   0        +0.079    0        0   500,618
+:doc:`r08_top_reroute`       evb_top  global route +0.776   0        \-        1        \-  \-
+:doc:`r08_top_reroute`       evb_top  GDS          +0.719   0        +0.084    0        0   303,986
+============================ ======== ============ ======== ======== ========= ======== === ======================
 
 .. toctree::
    :hidden:
@@ -30,3 +33,4 @@ Run                          Level    Stage     WNS (ns) TNS (ns) Hold (ns) Over
    r05_depth2_layout
    r06_partition_signoff
    r07_mutants
+   r08_top_reroute
