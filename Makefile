@@ -41,6 +41,16 @@ early-top: place-top
 equiv-placed: place-part
 	$(MAKE) equiv-part EQ_NETLIST=$(BUILD)/evb_part/place/evb_part.v EQ_SCAN=1
 
+# every level from RTL to GDS, the sign-off command at each level, then the
+# project's own checks on the final netlists and layouts
+.PHONY: signoff
+signoff: | $(BUILD)
+	$(MAKE) layout-part layout-top
+	$(SIGNOFF) run signoff/evb_part.toml
+	$(SIGNOFF) run signoff/evb_top.toml
+	$(MAKE) check-scan SCAN_PART_NETLIST=$(BUILD)/evb_part/final/evb_part.v SCAN_TOP_NETLIST=$(BUILD)/evb_top/final/evb_top.v
+	$(MAKE) check-reset-x check-flat floorplan-check
+
 # what CI runs on every landing
 .PHONY: ci
 ci: bench place-part equiv-placed early-part early-top floorplan-check
