@@ -229,8 +229,10 @@ are open in the RTL, so these cases stand as limits in the interface.
    wrap, the next item's epoch can be wrong by whole wraps. The interface
    should say so.
 
-Each counterexample becomes a testbench scenario. The testbench checks each
-48-bit time against the true time that its stimulus generator knows.
+Each counterexample is to become a testbench scenario, checking each 48-bit
+time against the true time that the stimulus generator knows. The scenarios
+below are not in the testbench yet, since they fail on the rules that the RTL
+carries now, and they go in with the rule changes.
 
 ===== ======================================================================
 Case  Scenario
