@@ -23,6 +23,7 @@ name = "evb_part"
 lef = "$part_lef"
 gds = "build/evb_part/final/evb_part.gds"
 lib = { slow = "$part_slow", typical = "$part_typ", fast = "$part_fast" }
+report = "build/signoff/evb_part/report.json"
 
 [[mode]]
 name = "func"
@@ -37,6 +38,12 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_part*.rst_n"]
+reason = "each partition takes the raw reset into its own two-stage synchronizer, which the partition's own sign-off checks as a reset crossing"
 
 [[crossing]]
 scheme = "reset"

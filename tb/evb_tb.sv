@@ -361,6 +361,14 @@ module evb_tb;
     forever #(period_ns / 2.0) clk = ~clk;
   end
 
+  // The reset falls once before the first clock edge, so that it acts on
+  // the synchronizers whatever state they power up in.
+  initial begin
+    rst_n = 1'b1;
+    #0.1;
+    rst_n = 1'b0;
+  end
+
   always @(posedge clk) begin
     cycle++;
     if (cycle > watchdog) begin
@@ -1523,7 +1531,6 @@ module evb_tb;
     measure_from = 0;
     measure_to = 0;
     latency_on = 1'b0;
-    rst_n = 1'b0;
     link_data = '0;
     link_k = '0;
     link_valid = '0;
