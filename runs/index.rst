@@ -21,6 +21,7 @@ Run                          Level    Stage        WNS (ns) TNS (ns) Hold (ns) O
 :doc:`r08_top_reroute`       evb_part GDS          +0.824   0        +0.079    0        0   500,618
 :doc:`r08_top_reroute`       evb_top  global route +0.776   0        \-        1        \-  \-
 :doc:`r08_top_reroute`       evb_top  GDS          +0.719   0        +0.084    0        0   303,986
+:doc:`r09_signoff_both`      evb_part sign-off     +0.793   0        +0.061    0        0   500,618
 ============================ ======== ============ ======== ======== ========= ======== === ======================
 
 .. toctree::
@@ -34,3 +35,4 @@ Run                          Level    Stage        WNS (ns) TNS (ns) Hold (ns) O
    r06_partition_signoff
    r07_mutants
    r08_top_reroute
+   r09_signoff_both
