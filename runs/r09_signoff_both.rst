@@ -46,4 +46,10 @@ configuration, not on the design, and were run again alone:
   random starts. With the reset falling before that edge, it passes 24 of 24.
 * ``lvs`` found nothing showing the partition macro clean, since the
   partition's own run on the same GDS had not finished. The top now names
-  that run's report.
+  that run's report, and ``--only lvs`` then passed 11 of 11 items.
+
+The top's power and IR figures count the partitions only as their Liberty
+views state, so they are estimates until the partition's own power is given
+to the top. The top's DRC (the kit's main and extra rules on the whole GDS
+with the four partitions) had run for more than an hour on three of its
+extra-rule parts when the session ended, so the top has no DRC result yet.
