@@ -61,8 +61,8 @@ Check                       Result
 ``check-flat``              setup +0.445 ns, hold +0.047 ns, port register skew
                             0.164 ns slow and 0.129 ns fast (limit 0.6)
 ``floorplan-check``         27 of 27 partition items, 28 of 28 top items
-``check-utilization``       partition 46.8% placed by the plan (55.6% as sign-off
-                            counts)
+``check-utilization``       partition 46.8% placed and 50.8% routed by the plan
+                            (72.3% as sign-off counts)
 ``check-idle-power``        13.0% (23.83 of 183.92 mW, typical corner)
 ``check-ir``                partition 0.051%, top 0.430%, sum 0.473% (VSS)
 ``size-report``             every routed cell in a role
@@ -87,3 +87,11 @@ extraction scaled to each corner, passed in all six sessions with setup
     handoff_manifest: 48 files in build/handoff/MANIFEST.tsv, commit 4801313386ebe8687609e7bf295c16c92f9f2f01
 
 The README's figures were compared with this run and agree with it.
+
+Correction
+----------
+
+An earlier text of this record gave the partition's utilization as sign-off
+counts it as 55.6%. ``check-utilization`` printed 72.3% in this run (routed
+partition, from sign-off's report on the same layout), and the table above
+now gives that figure and the routed figure by the plan (50.8%).
