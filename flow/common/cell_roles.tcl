@@ -341,6 +341,7 @@ proc hold_loops {stage} {
     driver_$stage driver loads_$stage loads data_$stage data
   set flops 0
   set gates {}
+  set ::held_flops($stage) {}
   foreach name [array names master] {
     if {[dict get [master_facts $master($name)] kind] ni {flop scan}} {
       continue
@@ -384,6 +385,7 @@ proc hold_loops {stage} {
     }
     if {[dict size $taken]} {
       incr flops
+      lappend ::held_flops($stage) $name
       foreach cell [dict keys $taken] {
         dict set gates $cell 1
       }
@@ -522,6 +524,69 @@ lassign [hold_loops synthesized] held hold_cells hold_area
 set flop_total [expr {[cells "synthesized,flops, plain"] + [cells "synthesized,flops, scan"]}]
 puts $out [format "synthesized flops that take their own output back within two cells: %d of %d, through %d cells of %.0f um2" \
   $held $flop_total $hold_cells $hold_area]
+
+# Clock gates of the synthesized netlist. The coarse and port-capture gates
+# keep the instance names that they had in release 1.0; every other gate is
+# a fine gate of a register group.
+set first_level_gates {u_core_gate u_ready_gate u_cfg_gate u_stat_gate u_capture_gate u_tap_gate
+  u_slot_gate u_head_gate u_control_gate u_flags_gate u_spine_gate}
+array set held_flop {}
+foreach name $held_flops(synthesized) {
+  set held_flop($name) 1
+}
+array set behind_fine {}
+foreach name [lsort [array names master_synthesized]] {
+  if {[dict get [master_facts $master_synthesized($name)] kind] ne "gate"} {
+    continue
+  }
+  set instance [lindex [split [regsub {\.u_cell$} $name ""] .] end]
+  set instance [regsub {\[\d+\]$} $instance ""]
+  if {$instance in $first_level_gates} {
+    continue
+  }
+  set bits 0
+  foreach net $outputs_synthesized($name) {
+    foreach load [expr {[info exists loads_synthesized($net)] ? $loads_synthesized($net) : {}}] {
+      if {[dict get [master_facts $master_synthesized($load)] kind] in {flop scan}} {
+        incr bits
+        set behind_fine($load) 1
+      }
+    }
+  }
+  lappend fine_bits([unit_of_name $name]) $bits
+}
+puts $out ""
+puts $out "fine clock gates of the synthesized netlist, by unit"
+puts $out [format "%-24s %7s %6s %8s %8s %8s %7s %9s" unit flops gates "gated" "min/gate" "max/gate" mean "held"]
+set fine_total 0
+set gated_total 0
+set held_total 0
+foreach unit $units {
+  set flops 0
+  set held_left 0
+  foreach name [array names master_synthesized] {
+    if {[dict get [master_facts $master_synthesized($name)] kind] ni {flop scan} || [unit_of_name $name] ne $unit} {
+      continue
+    }
+    incr flops
+    if {![info exists behind_fine($name)] && [info exists held_flop($name)]} {
+      incr held_left
+    }
+  }
+  set counts [expr {[info exists fine_bits($unit)] ? $fine_bits($unit) : {}}]
+  set gated [tcl::mathop::+ 0 {*}$counts]
+  set gates [llength $counts]
+  puts $out [format "%-24s %7d %6d %8d %8s %8s %7s %9d" $unit $flops $gates $gated \
+    [expr {$gates ? [tcl::mathfunc::min {*}$counts] : "-"}] [expr {$gates ? [tcl::mathfunc::max {*}$counts] : "-"}] \
+    [expr {$gates ? [format %.1f [expr {double($gated) / $gates}]] : "-"}] $held_left]
+  incr fine_total $gates
+  incr gated_total $gated
+  incr held_total $held_left
+}
+puts $out [format "%-24s %7d %6d %8d %8s %8s %7s %9d" total $flop_total $fine_total $gated_total "" "" "" $held_total]
+puts $out "gated: flops clocked by a fine gate; held: flops behind no fine gate that still take their own output back"
+
+puts $out ""
 puts $out [format "logic that reaches no named cell, counted with its sources: %s" \
   [join [lmap stage $stages {string cat "$stage " $stranded($stage)}] ", "]]
 close $out
