@@ -597,12 +597,16 @@ outline (an estimate). It is reported beside our figure.
 
 .. image:: evb_part.png
    :width: 600
-   :alt: routed partition, its two queue SRAMs along the south edge
+   :alt: placement of the routed partition by unit, its two queue SRAMs along the south edge
 
-The routed partition at the frozen outline, drawn from its GDS by ``make
-doc-picture`` (run r13). Link front ends lie at the west end, the head
-buffers and merge tree at the east end beside the stream pins, and the two
-queue SRAMs along the south edge with their pins facing the logic.
+The routed partition's placement by unit, drawn from its final DEF with the
+power grid, fill and wiring left out (``make doc-picture``). Link front ends
+(orange) lie at the west end, the partition registers (pink) and queue writer
+and refill (green) in the middle, the head buffers (teal) and merge tree
+(violet) at the east end beside the stream pins, and the two queue SRAMs
+(dark blue) along the south edge with their pins facing the logic. Grey
+cells are unnamed logic and layout buffers, black ones the clock tree and
+clock gates.
 
 Outlines at RTL freeze
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -212,11 +212,13 @@ $(eval $(call picture,evb_top,$(TOP)/cts/evb_top.def,$(TOP)/cts/evb_top.png,PART
 $(eval $(call picture,evb_top,$(TOP)/route/evb_top.def,$(TOP)/route/evb_top.png,PARTITION_VIEWS=$(PART)/views))
 $(eval $(call picture,evb_top,$(TOP)/final/evb_top.def,$(TOP)/final/evb_top.png,PARTITION_VIEWS=$(PART)/views))
 
-# README picture of the whole block, from the top's GDS
+# README and plan pictures: placement by unit from the routed DEFs, power grid left out
 PYTHON_EXE ?= python3
+PICTURE_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
 .PHONY: doc-picture
-doc-picture: $(TOP)/final/evb_top.gds $(PART)/final/evb_part.gds flow/common/gds_picture.py
-	$(PYTHON_EXE) flow/common/gds_picture.py $(TOP)/final/evb_top.gds \
-	  $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp doc/evb_top.png 900
-	$(PYTHON_EXE) flow/common/gds_picture.py $(PART)/final/evb_part.gds \
-	  $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp doc/evb_part.png 900
+doc-picture: $(TOP)/final/evb_top.def $(PART)/final/evb_part.def flow/common/unit_picture.py
+	$(PYTHON_EXE) flow/common/unit_picture.py evb_top doc/evb_top.png 1200 \
+	  $(PART)/final/evb_part.def $(TOP)/final/evb_top.def -- $(PICTURE_LEFS)
+	$(PYTHON_EXE) flow/common/unit_picture.py evb_part doc/evb_part.png 1200 \
+	  $(PART)/final/evb_part.def -- $(PICTURE_LEFS)
