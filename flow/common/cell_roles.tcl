@@ -528,8 +528,12 @@ puts $out [format "synthesized flops that take their own output back within two 
 # Clock gates of the synthesized netlist. The coarse and port-capture gates
 # keep the instance names that they had in release 1.0; every other gate is
 # a fine gate of a register group.
-set first_level_gates {u_core_gate u_ready_gate u_cfg_gate u_stat_gate u_capture_gate u_tap_gate
-  u_slot_gate u_head_gate u_control_gate u_flags_gate u_spine_gate}
+set first_level_gates {
+  u_core_gate u_ready_gate u_regs.u_cfg_gate u_regs.u_stat_gate g_link[].u_link_rx.u_capture_gate
+  u_refill.u_capture_gate u_spine_gate u_cfg.u_tap_gate u_out_fifo.u_capture_gate
+  u_out_stage.u_ready_gate u_status.u_flags_gate g_receiver[].u_strm_in.g_slot[].u_slot_gate
+  g_receiver[].u_strm_in.u_control_gate g_receiver[].u_strm_in.u_head_gate
+}
 array set held_flop {}
 foreach name $held_flops(synthesized) {
   set held_flop($name) 1
@@ -539,8 +543,7 @@ foreach name [lsort [array names master_synthesized]] {
   if {[dict get [master_facts $master_synthesized($name)] kind] ne "gate"} {
     continue
   }
-  set instance [lindex [split [regsub {\.u_cell$} $name ""] .] end]
-  set instance [regsub {\[\d+\]$} $instance ""]
+  set instance [regsub -all {\[\d+\]} [regsub {\.u_cell$} $name ""] {[]}]
   if {$instance in $first_level_gates} {
     continue
   }
