@@ -10,6 +10,7 @@ module evb_head_buf
 ) (
   input  logic                          core_clk,
   input  logic                          rst_n,
+  input  logic                          scan_en,
   input  logic                          enable,
   input  logic                          holds,
   input  logic                          load,
@@ -50,8 +51,21 @@ module evb_head_buf
     end
   end
 
+  // Entry gates. Each gate opens on a superset of its entry's loads that
+  // leaves out the pop, because the pop arrives too late for a gate enable.
+  // The pop still chooses between load and hold at the entry.
   for (genvar index = 0; index < HEAD_DEPTH; index++) begin : g_entry
-    always_ff @(posedge core_clk or negedge rst_n) begin
+    logic entry_clk;
+
+    evb_clock_gate u_entry_gate (
+      .clk(core_clk),
+      .rst_n(rst_n),
+      .enable(valid_above[index] || load),
+      .test_enable(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
       if (!rst_n) begin
         entry[index] <= '0;
       end else if (load_here[index] || shift_in[index]) begin

@@ -131,7 +131,18 @@ module evb_link_rx
   assign crc_event = last_word && in_sync && !crc_good;
   assign framing_event = (k_word && word_count != 2'd0) || skip_word || discard_group;
 
-  always_ff @(posedge core_clk or negedge rst_n) begin
+  // framing state update
+  logic framing_clk;
+
+  evb_clock_gate u_framing_gate (
+    .clk(core_clk),
+    .rst_n(rst_n),
+    .enable(!enable || take_word),
+    .test_enable(scan_en),
+    .gated_clk(framing_clk)
+  );
+
+  always_ff @(posedge framing_clk or negedge rst_n) begin
     if (!rst_n) begin
       in_sync <= 1'b0;
       word_count <= 2'd0;
@@ -148,7 +159,7 @@ module evb_link_rx
       skip_next <= 1'b0;
       crc_failed <= 1'b0;
       first_word <= 1'b1;
-    end else if (take_word) begin
+    end else begin
       first_word <= 1'b0;
       if (word_k) begin
         word_count <= 2'd0;
@@ -183,29 +194,60 @@ module evb_link_rx
   end
 
   // assembly and running CRC
-  always_ff @(posedge core_clk or negedge rst_n) begin
+  logic assembly_clk;
+
+  evb_clock_gate u_assembly_gate (
+    .clk(core_clk),
+    .rst_n(rst_n),
+    .enable(data_word && !skip_word && !last_word),
+    .test_enable(scan_en),
+    .gated_clk(assembly_clk)
+  );
+
+  always_ff @(posedge assembly_clk or negedge rst_n) begin
     if (!rst_n) begin
       assembly <= '0;
       crc <= '0;
-    end else if (data_word && !skip_word && !last_word) begin
+    end else begin
       assembly <= {assembly[31:0], word};
       crc <= crc_next;
     end
   end
 
-  always_ff @(posedge core_clk or negedge rst_n) begin
+  // last good stamp
+  logic stamp_clk;
+
+  evb_clock_gate u_stamp_gate (
+    .clk(core_clk),
+    .rst_n(rst_n),
+    .enable(deliver_good),
+    .test_enable(scan_en),
+    .gated_clk(stamp_clk)
+  );
+
+  always_ff @(posedge stamp_clk or negedge rst_n) begin
     if (!rst_n) begin
       last_good_stamp <= '0;
-    end else if (deliver_good) begin
+    end else begin
       last_good_stamp <= corrected_stamp;
     end
   end
 
   // pending hit
-  always_ff @(posedge core_clk or negedge rst_n) begin
+  logic pending_clk;
+
+  evb_clock_gate u_pending_gate (
+    .clk(core_clk),
+    .rst_n(rst_n),
+    .enable(delivered),
+    .test_enable(scan_en),
+    .gated_clk(pending_clk)
+  );
+
+  always_ff @(posedge pending_clk or negedge rst_n) begin
     if (!rst_n) begin
       pending_item <= '0;
-    end else if (delivered) begin
+    end else begin
       pending_item <= {deliver_good ? corrected_stamp : last_good_stamp,
                        payload[STAMP_LSB-1:0],
                        deliver_flagged};

@@ -8,6 +8,7 @@ module evb_merge_node #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             left_valid,
   input  logic [WIDTH-1:0] left_item,
   input  logic             left_closed,
@@ -71,7 +72,29 @@ module evb_merge_node #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Entry gates. They open on supersets of the loads that leave out the
+  // parent's pop, which arrives too late for a gate enable. The pop still
+  // chooses between load and hold at the entries.
+  logic head_clk;
+  logic second_clk;
+
+  evb_clock_gate u_head_gate (
+    .clk(clk),
+    .rst_n(rst_n),
+    .enable(moving || second_valid),
+    .test_enable(scan_en),
+    .gated_clk(head_clk)
+  );
+
+  evb_clock_gate u_second_gate (
+    .clk(clk),
+    .rst_n(rst_n),
+    .enable(moving && out_valid),
+    .test_enable(scan_en),
+    .gated_clk(second_clk)
+  );
+
+  always_ff @(posedge head_clk or negedge rst_n) begin
     if (!rst_n) begin
       out_item <= '0;
     end else if (head_load) begin
@@ -79,7 +102,7 @@ module evb_merge_node #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge second_clk or negedge rst_n) begin
     if (!rst_n) begin
       second_item <= '0;
     end else if (second_load) begin

@@ -2,7 +2,8 @@
 // straight into the link's head buffer or through its queue in the SRAMs, and
 // a tree of seven merge nodes sends them out oldest first under the credit
 // of strm_ready. The core runs on one coarse clock gate that opens only
-// while some part of it has work.
+// while some part of it has work. Below it, register groups of four bits or
+// more that load on an enable are clocked through fine gates.
 module evb_part
   import evb_pkg::*;
 (
@@ -183,6 +184,7 @@ module evb_part
   evb_queue_mem u_queue_mem (
     .core_clk(core_clk),
     .rst_n(part_rst_n),
+    .scan_en(scan_en),
     .enable(link_enable),
     .write_valid(write_valid),
     .write_grant(write_grant),
@@ -232,6 +234,7 @@ module evb_part
     ) u_head_buf (
       .core_clk(core_clk),
       .rst_n(part_rst_n),
+      .scan_en(scan_en),
       .enable(link_enable[link]),
       .holds(link_holds[link]),
       .load(bypass[link] || refill_load[link]),
@@ -256,6 +259,7 @@ module evb_part
     ) u_merge_node (
       .clk(core_clk),
       .rst_n(part_rst_n),
+      .scan_en(scan_en),
       .left_valid(node_valid[2*node]),
       .left_item(node_item[2*node]),
       .left_closed(node_closed[2*node]),
@@ -289,10 +293,20 @@ module evb_part
     end
   end
 
-  always_ff @(posedge core_clk or negedge part_rst_n) begin
+  logic strm_item_clk;
+
+  evb_clock_gate u_strm_item_gate (
+    .clk(core_clk),
+    .rst_n(part_rst_n),
+    .enable(node_pop[1]),
+    .test_enable(scan_en),
+    .gated_clk(strm_item_clk)
+  );
+
+  always_ff @(posedge strm_item_clk or negedge part_rst_n) begin
     if (!part_rst_n) begin
       strm_item <= '0;
-    end else if (node_pop[1]) begin
+    end else begin
       strm_item <= node_item[1];
     end
   end

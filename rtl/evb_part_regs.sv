@@ -95,22 +95,43 @@ module evb_part_regs
   assign limit_write = cfg_pending && cfg_addr_q == PART_CFG_SILENT;
   assign clear = cfg_pending && cfg_addr_q == PART_CFG_CLEAR;
 
+  // link offsets
   for (genvar link = 0; link < LINKS_PER_PART; link++) begin : g_offset
-    always_ff @(posedge core_clk or negedge rst_n) begin
+    logic offset_clk;
+
+    evb_clock_gate u_offset_gate (
+      .clk(core_clk),
+      .rst_n(rst_n),
+      .enable(offset_write && cfg_addr_q[2:0] == link),
+      .test_enable(scan_en),
+      .gated_clk(offset_clk)
+    );
+
+    always_ff @(posedge offset_clk or negedge rst_n) begin
       if (!rst_n) begin
         link_offset[link] <= '0;
-      end else if (offset_write && cfg_addr_q[2:0] == link) begin
+      end else begin
         link_offset[link] <= cfg_wdata_q[STAMP_BITS-1:0];
       end
     end
   end
 
+  // silent limit
   logic [7:0] silent_limit;
+  logic limit_clk;
 
-  always_ff @(posedge core_clk or negedge rst_n) begin
+  evb_clock_gate u_limit_gate (
+    .clk(core_clk),
+    .rst_n(rst_n),
+    .enable(limit_write),
+    .test_enable(scan_en),
+    .gated_clk(limit_clk)
+  );
+
+  always_ff @(posedge limit_clk or negedge rst_n) begin
     if (!rst_n) begin
       silent_limit <= SILENT_LIMIT_RESET;
-    end else if (limit_write) begin
+    end else begin
       silent_limit <= cfg_wdata_q[7:0];
     end
   end
@@ -152,12 +173,22 @@ module evb_part_regs
   end
 
   for (genvar link = 0; link < LINKS_PER_PART; link++) begin : g_timer
-    always_ff @(posedge core_clk or negedge rst_n) begin
+    logic timer_clk;
+
+    evb_clock_gate u_timer_gate (
+      .clk(core_clk),
+      .rst_n(rst_n),
+      .enable(timer_restart[link] || (timer_step && link_enable[link])),
+      .test_enable(scan_en),
+      .gated_clk(timer_clk)
+    );
+
+    always_ff @(posedge timer_clk or negedge rst_n) begin
       if (!rst_n) begin
         silent_timer[link] <= '0;
       end else if (timer_restart[link]) begin
         silent_timer[link] <= '0;
-      end else if (timer_step && link_enable[link]) begin
+      end else begin
         silent_timer[link] <= silent_timer[link] + 1'b1;
       end
     end
@@ -237,12 +268,22 @@ module evb_part_regs
 
   // The silent flags take the registered event, like the silent count and
   // stat_flags, so a counter clear in any cycle leaves the three in step.
-  always_ff @(posedge core_clk or negedge rst_n) begin
+  logic silent_flags_clk;
+
+  evb_clock_gate u_silent_flags_gate (
+    .clk(core_clk),
+    .rst_n(rst_n),
+    .enable(clear || |expired_q),
+    .test_enable(scan_en),
+    .gated_clk(silent_flags_clk)
+  );
+
+  always_ff @(posedge silent_flags_clk or negedge rst_n) begin
     if (!rst_n) begin
       silent_flags <= '0;
     end else if (clear) begin
       silent_flags <= '0;
-    end else if (|expired_q) begin
+    end else begin
       silent_flags <= silent_flags | expired_q;
     end
   end
@@ -253,15 +294,30 @@ module evb_part_regs
   for (genvar link = 0; link < LINKS_PER_PART; link++) begin : g_link_counters
     for (genvar kind = 0; kind < 4; kind++) begin : g_counter
       logic [16:0] sum;
+      logic counter_clk;
 
-      assign sum = {1'b0, counter[link][kind]} + {11'd0, increment[link][kind]};
+      // The single-bit events add a constant one, because their gate only
+      // opens when the event is set or on a clear.
+      if (kind == 0) begin : g_amount
+        assign sum = {1'b0, counter[link][kind]} + {11'd0, increment[link][kind]};
+      end else begin : g_step
+        assign sum = {1'b0, counter[link][kind]} + 17'd1;
+      end
 
-      always_ff @(posedge core_clk or negedge rst_n) begin
+      evb_clock_gate u_counter_gate (
+        .clk(core_clk),
+        .rst_n(rst_n),
+        .enable(clear || increment[link][kind] != '0),
+        .test_enable(scan_en),
+        .gated_clk(counter_clk)
+      );
+
+      always_ff @(posedge counter_clk or negedge rst_n) begin
         if (!rst_n) begin
           counter[link][kind] <= '0;
         end else if (clear) begin
           counter[link][kind] <= '0;
-        end else if (increment[link][kind] != '0) begin
+        end else begin
           counter[link][kind] <= sum[16] ? 16'hFFFF : sum[15:0];
         end
       end
@@ -273,12 +329,22 @@ module evb_part_regs
 
   assign flag_events = {|drop_seen, |framing_q, |crc_q, |expired_q};
 
-  always_ff @(posedge core_clk or negedge rst_n) begin
+  logic stat_flags_clk;
+
+  evb_clock_gate u_stat_flags_gate (
+    .clk(core_clk),
+    .rst_n(rst_n),
+    .enable(clear || |flag_events),
+    .test_enable(scan_en),
+    .gated_clk(stat_flags_clk)
+  );
+
+  always_ff @(posedge stat_flags_clk or negedge rst_n) begin
     if (!rst_n) begin
       stat_flags <= '0;
     end else if (clear) begin
       stat_flags <= '0;
-    end else if (|flag_events) begin
+    end else begin
       stat_flags <= stat_flags | flag_events;
     end
   end
@@ -296,10 +362,20 @@ module evb_part_regs
     end
   end
 
-  always_ff @(posedge core_clk or negedge rst_n) begin
+  logic stat_data_clk;
+
+  evb_clock_gate u_stat_data_gate (
+    .clk(core_clk),
+    .rst_n(rst_n),
+    .enable(stat_pending),
+    .test_enable(scan_en),
+    .gated_clk(stat_data_clk)
+  );
+
+  always_ff @(posedge stat_data_clk or negedge rst_n) begin
     if (!rst_n) begin
       stat_data <= '0;
-    end else if (stat_pending) begin
+    end else begin
       stat_data <= read_value;
     end
   end

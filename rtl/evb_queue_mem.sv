@@ -8,6 +8,7 @@ module evb_queue_mem
 (
   input  logic                          core_clk,
   input  logic                          rst_n,
+  input  logic                          scan_en,
   input  logic [LINKS_PER_PART-1:0]     enable,
   input  logic                          write_valid,
   input  logic [LINKS_PER_PART-1:0]     write_grant,
@@ -32,20 +33,39 @@ module evb_queue_mem
 
   // pointers
   for (genvar link = 0; link < LINKS_PER_PART; link++) begin : g_queue
-    always_ff @(posedge core_clk or negedge rst_n) begin
+    logic write_clk;
+    logic read_clk;
+
+    evb_clock_gate u_write_gate (
+      .clk(core_clk),
+      .rst_n(rst_n),
+      .enable(write_grant[link]),
+      .test_enable(scan_en),
+      .gated_clk(write_clk)
+    );
+
+    always_ff @(posedge write_clk or negedge rst_n) begin
       if (!rst_n) begin
         write_pointer[link] <= '0;
-      end else if (write_grant[link]) begin
+      end else begin
         write_pointer[link] <= write_pointer[link] + 1'b1;
       end
     end
 
-    always_ff @(posedge core_clk or negedge rst_n) begin
+    evb_clock_gate u_read_gate (
+      .clk(core_clk),
+      .rst_n(rst_n),
+      .enable((!enable[link] && !empty[link]) || read_grant[link]),
+      .test_enable(scan_en),
+      .gated_clk(read_clk)
+    );
+
+    always_ff @(posedge read_clk or negedge rst_n) begin
       if (!rst_n) begin
         read_pointer[link] <= '0;
       end else if (!enable[link] && !empty[link]) begin
         read_pointer[link] <= write_pointer[link];
-      end else if (read_grant[link]) begin
+      end else begin
         read_pointer[link] <= read_pointer[link] + 1'b1;
       end
     end

@@ -192,6 +192,7 @@ module evb_top
     ) u_merge_node (
       .clk(spine_clk),
       .rst_n(top_rst_n),
+      .scan_en(scan_en),
       .left_valid(head_valid[2*node]),
       .left_item(head_item[2*node]),
       .left_closed(head_closed[2*node]),
@@ -217,6 +218,7 @@ module evb_top
   ) u_merge_root (
     .clk(spine_clk),
     .rst_n(top_rst_n),
+    .scan_en(scan_en),
     .left_valid(node_valid[0]),
     .left_item(node_item[0]),
     .left_closed(node_closed[0]),
