@@ -40,6 +40,16 @@ module evb_cfg
   logic [3:0] partition_write;
   logic [7:0] local_address;
   logic [4:0] k_written;
+  logic address_load;
+  logic cfg_addr_load;
+  logic window_k_load;
+  logic stall_bound_load;
+  logic timeout_gap_load;
+  logic address_clk;
+  logic cfg_addr_clk;
+  logic window_k_clk;
+  logic stall_bound_clk;
+  logic timeout_gap_clk;
 
   // link 0 tap
   evb_clock_gate u_tap_gate (
@@ -72,25 +82,43 @@ module evb_cfg
                   && (code[3:0] <= 4'h4 || code[3:0] == 4'h8 || code[3:0] == 4'h9);
 
   // address and data bytes, held between writes
-  always_ff @(posedge spine_clk or negedge rst_n) begin
+  assign address_load = command && code == K_CFG_ADDR;
+
+  evb_clock_gate u_address_gate (
+    .clk(spine_clk),
+    .rst_n(rst_n),
+    .enable(address_load),
+    .test_enable(scan_en),
+    .gated_clk(address_clk)
+  );
+
+  always_ff @(posedge address_clk or negedge rst_n) begin
     if (!rst_n) begin
       address <= '0;
-    end else if (command && code == K_CFG_ADDR) begin
+    end else begin
       address <= payload;
     end
   end
 
-  always_ff @(posedge spine_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      cfg_wdata <= '0;
-    end else if (command) begin
-      case (code)
-        K_CFG_DATA0: cfg_wdata[7:0] <= payload;
-        K_CFG_DATA1: cfg_wdata[15:8] <= payload;
-        K_CFG_DATA2: cfg_wdata[23:16] <= payload;
-        K_CFG_DATA3: cfg_wdata[31:24] <= payload;
-        default: ;
-      endcase
+  // Each data byte has its own gate and process. The processes write
+  // disjoint bits of cfg_wdata, so the register keeps its name and shape.
+  for (genvar index = 0; index < 4; index++) begin : g_data_byte
+    logic byte_clk;
+
+    evb_clock_gate u_byte_gate (
+      .clk(spine_clk),
+      .rst_n(rst_n),
+      .enable(command && code == K_CFG_DATA0 + 8'(index)),
+      .test_enable(scan_en),
+      .gated_clk(byte_clk)
+    );
+
+    always_ff @(posedge byte_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        cfg_wdata[8*index +: 8] <= '0;
+      end else begin
+        cfg_wdata[8*index +: 8] <= payload;
+      end
     end
   end
 
@@ -120,12 +148,23 @@ module evb_cfg
     end
   end
 
-  always_ff @(posedge spine_clk or negedge rst_n) begin
+  // strobe address
+  assign cfg_addr_load = clear || partition_write != '0;
+
+  evb_clock_gate u_cfg_addr_gate (
+    .clk(spine_clk),
+    .rst_n(rst_n),
+    .enable(cfg_addr_load),
+    .test_enable(scan_en),
+    .gated_clk(cfg_addr_clk)
+  );
+
+  always_ff @(posedge cfg_addr_clk or negedge rst_n) begin
     if (!rst_n) begin
       cfg_addr <= '0;
     end else if (clear) begin
       cfg_addr <= PART_CFG_CLEAR;
-    end else if (partition_write != '0) begin
+    end else begin
       cfg_addr <= local_address;
     end
   end
@@ -141,26 +180,54 @@ module evb_cfg
     end
   end
 
-  always_ff @(posedge spine_clk or negedge rst_n) begin
+  assign window_k_load = write && address == ADDR_WINDOW_K;
+  assign stall_bound_load = write && address == ADDR_STALL_BOUND;
+  assign timeout_gap_load = write && address == ADDR_TIMEOUT_GAP;
+
+  evb_clock_gate u_window_k_gate (
+    .clk(spine_clk),
+    .rst_n(rst_n),
+    .enable(window_k_load),
+    .test_enable(scan_en),
+    .gated_clk(window_k_clk)
+  );
+
+  always_ff @(posedge window_k_clk or negedge rst_n) begin
     if (!rst_n) begin
       window_k <= WINDOW_K_RESET;
-    end else if (write && address == ADDR_WINDOW_K) begin
+    end else begin
       window_k <= k_written;
     end
   end
 
-  always_ff @(posedge spine_clk or negedge rst_n) begin
+  evb_clock_gate u_stall_bound_gate (
+    .clk(spine_clk),
+    .rst_n(rst_n),
+    .enable(stall_bound_load),
+    .test_enable(scan_en),
+    .gated_clk(stall_bound_clk)
+  );
+
+  always_ff @(posedge stall_bound_clk or negedge rst_n) begin
     if (!rst_n) begin
       stall_bound <= STALL_BOUND_RESET;
-    end else if (write && address == ADDR_STALL_BOUND) begin
+    end else begin
       stall_bound <= cfg_wdata[15:0];
     end
   end
 
-  always_ff @(posedge spine_clk or negedge rst_n) begin
+  evb_clock_gate u_timeout_gap_gate (
+    .clk(spine_clk),
+    .rst_n(rst_n),
+    .enable(timeout_gap_load),
+    .test_enable(scan_en),
+    .gated_clk(timeout_gap_clk)
+  );
+
+  always_ff @(posedge timeout_gap_clk or negedge rst_n) begin
     if (!rst_n) begin
       timeout_gap <= TIMEOUT_GAP_RESET;
-    end else if (write && address == ADDR_TIMEOUT_GAP) begin
+    end else begin
       timeout_gap <= cfg_wdata[15:0];
     end
   end

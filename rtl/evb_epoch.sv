@@ -8,6 +8,7 @@ module evb_epoch
 (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     scan_en,
   input  logic                     item_valid,
   input  logic [TOP_ITEM_BITS-1:0] item,
   output logic                     item_pop,
@@ -49,6 +50,11 @@ module evb_epoch
   logic [HIGH_BITS-1:0] second_time_high;
   logic first_load;
   logic second_load;
+  logic epoch_step;
+  logic reference_clk;
+  logic epoch_clk;
+  logic first_clk;
+  logic second_clk;
 
   // item fields
   assign stamp = item[61:42];
@@ -81,11 +87,19 @@ module evb_epoch
   // epoch and reference
   assign moves_reference = item_pop && !late;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  evb_clock_gate u_reference_gate (
+    .clk(clk),
+    .rst_n(rst_n),
+    .enable(moves_reference),
+    .test_enable(scan_en),
+    .gated_clk(reference_clk)
+  );
+
+  always_ff @(posedge reference_clk or negedge rst_n) begin
     if (!rst_n) begin
       reference <= '0;
       has_reference <= 1'b0;
-    end else if (moves_reference) begin
+    end else begin
       reference <= stamp;
       has_reference <= 1'b1;
     end
@@ -94,7 +108,17 @@ module evb_epoch
   // The neighbours of the count are registers too, so that no carry chain
   // lies on the path from the reference compare. A preset in the same cycle
   // as a wrap wins over the wrap.
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign epoch_step = preset_valid || (moves_reference && has_reference && stamp_below);
+
+  evb_clock_gate u_epoch_gate (
+    .clk(clk),
+    .rst_n(rst_n),
+    .enable(epoch_step),
+    .test_enable(scan_en),
+    .gated_clk(epoch_clk)
+  );
+
+  always_ff @(posedge epoch_clk or negedge rst_n) begin
     if (!rst_n) begin
       epoch_count <= '0;
       epoch_next <= EPOCH_BITS'(1);
@@ -103,7 +127,7 @@ module evb_epoch
       epoch_count <= preset_value;
       epoch_next <= preset_value + 1'b1;
       epoch_previous <= preset_value - 1'b1;
-    end else if (moves_reference && has_reference && stamp_below) begin
+    end else begin
       epoch_count <= epoch_next;
       epoch_next <= epoch_next + 1'b1;
       epoch_previous <= epoch_count;
@@ -132,21 +156,39 @@ module evb_epoch
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // first entry
+  evb_clock_gate u_first_gate (
+    .clk(clk),
+    .rst_n(rst_n),
+    .enable(first_load),
+    .test_enable(scan_en),
+    .gated_clk(first_clk)
+  );
+
+  always_ff @(posedge first_clk or negedge rst_n) begin
     if (!rst_n) begin
       out_word <= '0;
       out_time_high <= '0;
-    end else if (first_load) begin
+    end else begin
       out_word <= second_valid ? second_word : new_word;
       out_time_high <= second_valid ? second_time_high : new_time_high;
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // second entry
+  evb_clock_gate u_second_gate (
+    .clk(clk),
+    .rst_n(rst_n),
+    .enable(second_load),
+    .test_enable(scan_en),
+    .gated_clk(second_clk)
+  );
+
+  always_ff @(posedge second_clk or negedge rst_n) begin
     if (!rst_n) begin
       second_word <= '0;
       second_time_high <= '0;
-    end else if (second_load) begin
+    end else begin
       second_word <= new_word;
       second_time_high <= new_time_high;
     end

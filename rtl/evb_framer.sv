@@ -9,6 +9,7 @@ module evb_framer
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
   input  logic                  item_valid,
   input  logic [63:0]           item_word,
   input  logic [TIME_BITS-31:0] item_time_high,
@@ -85,6 +86,16 @@ module evb_framer
   logic hold_now;
   logic [63:0] word_next;
 
+  logic count_step;
+  logic forward_load;
+  logic stall_step;
+  logic window_clk;
+  logic count_clk;
+  logic forward_clk;
+  logic stall_clk;
+  logic held_clk;
+  logic word_clk;
+
   // item fields
   assign item_time = {item_time_high, item_word[54:25]};
   assign late = item_word[61];
@@ -139,13 +150,22 @@ module evb_framer
   // current window
   assign window_number = window_start >> (window_k - WINDOW_K_MIN);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // window start
+  evb_clock_gate u_window_gate (
+    .clk(clk),
+    .rst_n(rst_n),
+    .enable(window_start_now),
+    .test_enable(scan_en),
+    .gated_clk(window_clk)
+  );
+
+  always_ff @(posedge window_clk or negedge rst_n) begin
     if (!rst_n) begin
       have_window <= 1'b0;
       window_start <= '0;
       window_size <= SIZE_BITS'(1);
       window_k <= WINDOW_K_RESET;
-    end else if (window_start_now) begin
+    end else begin
       have_window <= 1'b1;
       window_start <= new_start;
       window_size <= SIZE_BITS'(1) << new_shift;
@@ -165,12 +185,23 @@ module evb_framer
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // hit count of the window
+  assign count_step = window_start_now || (emit_hit && window_count != '1);
+
+  evb_clock_gate u_count_gate (
+    .clk(clk),
+    .rst_n(rst_n),
+    .enable(count_step),
+    .test_enable(scan_en),
+    .gated_clk(count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
     if (!rst_n) begin
       window_count <= '0;
     end else if (window_start_now) begin
       window_count <= '0;
-    end else if (emit_hit && window_count != '1) begin
+    end else begin
       window_count <= window_count + 1'b1;
     end
   end
@@ -187,11 +218,21 @@ module evb_framer
   end
 
   // last forwarded on-time item
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign forward_load = emit_hit && !late;
+
+  evb_clock_gate u_forward_gate (
+    .clk(clk),
+    .rst_n(rst_n),
+    .enable(forward_load),
+    .test_enable(scan_en),
+    .gated_clk(forward_clk)
+  );
+
+  always_ff @(posedge forward_clk or negedge rst_n) begin
     if (!rst_n) begin
       have_forward <= 1'b0;
       forward_time <= '0;
-    end else if (emit_hit && !late) begin
+    end else begin
       have_forward <= 1'b1;
       forward_time <= item_time;
     end
@@ -223,12 +264,23 @@ module evb_framer
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // stall count
+  assign stall_step = merge_wait || (congested && stall_count != '1);
+
+  evb_clock_gate u_stall_gate (
+    .clk(clk),
+    .rst_n(rst_n),
+    .enable(stall_step),
+    .test_enable(scan_en),
+    .gated_clk(stall_clk)
+  );
+
+  always_ff @(posedge stall_clk or negedge rst_n) begin
     if (!rst_n) begin
       stall_count <= '0;
     end else if (merge_wait) begin
       stall_count <= '0;
-    end else if (congested && stall_count != '1) begin
+    end else begin
       stall_count <= stall_count + 1'b1;
     end
   end
@@ -255,12 +307,21 @@ module evb_framer
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // held trailer fields
+  evb_clock_gate u_held_gate (
+    .clk(clk),
+    .rst_n(rst_n),
+    .enable(hold_now),
+    .test_enable(scan_en),
+    .gated_clk(held_clk)
+  );
+
+  always_ff @(posedge held_clk or negedge rst_n) begin
     if (!rst_n) begin
       held_k <= '0;
       held_count <= '0;
       held_number <= '0;
-    end else if (hold_now) begin
+    end else begin
       held_k <= window_k;
       held_count <= window_count;
       held_number <= window_number;
@@ -290,10 +351,19 @@ module evb_framer
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // word register
+  evb_clock_gate u_word_gate (
+    .clk(clk),
+    .rst_n(rst_n),
+    .enable(emit),
+    .test_enable(scan_en),
+    .gated_clk(word_clk)
+  );
+
+  always_ff @(posedge word_clk or negedge rst_n) begin
     if (!rst_n) begin
       word <= '0;
-    end else if (emit) begin
+    end else begin
       word <= word_next;
     end
   end

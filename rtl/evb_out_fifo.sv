@@ -36,6 +36,10 @@ module evb_out_fifo
   logic bypass;
   logic sram_write;
   logic capture_clk;
+  logic head_load;
+  logic write_clk;
+  logic read_clk;
+  logic head_clk;
 
   // moves
   assign head_free = !head_valid || head_pop;
@@ -73,18 +77,35 @@ module evb_out_fifo
     .read_data(read_word[31:0])
   );
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // SRAM addresses
+  evb_clock_gate u_write_gate (
+    .clk(clk),
+    .rst_n(rst_n),
+    .enable(sram_write),
+    .test_enable(scan_en),
+    .gated_clk(write_clk)
+  );
+
+  always_ff @(posedge write_clk or negedge rst_n) begin
     if (!rst_n) begin
       write_slot <= '0;
-    end else if (sram_write) begin
+    end else begin
       write_slot <= write_slot + 1'b1;
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  evb_clock_gate u_read_gate (
+    .clk(clk),
+    .rst_n(rst_n),
+    .enable(read_issue),
+    .test_enable(scan_en),
+    .gated_clk(read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_slot <= '0;
-    end else if (read_issue) begin
+    end else begin
       read_slot <= read_slot + 1'b1;
     end
   end
@@ -121,10 +142,21 @@ module evb_out_fifo
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // head register
+  assign head_load = capture_move || bypass;
+
+  evb_clock_gate u_head_gate (
+    .clk(clk),
+    .rst_n(rst_n),
+    .enable(head_load),
+    .test_enable(scan_en),
+    .gated_clk(head_clk)
+  );
+
+  always_ff @(posedge head_clk or negedge rst_n) begin
     if (!rst_n) begin
       head_word <= '0;
-    end else if (capture_move || bypass) begin
+    end else begin
       head_word <= capture_valid ? capture_word : write_word;
     end
   end

@@ -33,6 +33,12 @@ module evb_out_stage (
   logic second_load;
   logic hold;
   logic next_free;
+  logic shown_load;
+  logic next_load;
+  logic shown_clk;
+  logic next_clk;
+  logic first_clk;
+  logic second_clk;
 
   // out_ready port register
   evb_clock_gate u_ready_gate (
@@ -65,10 +71,21 @@ module evb_out_stage (
     end
   end
 
-  always_ff @(posedge spine_clk or negedge rst_n) begin
+  // shown word
+  assign shown_load = !hold && next_valid;
+
+  evb_clock_gate u_shown_gate (
+    .clk(spine_clk),
+    .rst_n(rst_n),
+    .enable(shown_load),
+    .test_enable(scan_en),
+    .gated_clk(shown_clk)
+  );
+
+  always_ff @(posedge shown_clk or negedge rst_n) begin
     if (!rst_n) begin
       shown_word <= '0;
-    end else if (!hold && next_valid) begin
+    end else begin
       shown_word <= next_word;
     end
   end
@@ -84,10 +101,20 @@ module evb_out_stage (
     end
   end
 
-  always_ff @(posedge spine_clk or negedge rst_n) begin
+  assign next_load = next_free && first_valid;
+
+  evb_clock_gate u_next_gate (
+    .clk(spine_clk),
+    .rst_n(rst_n),
+    .enable(next_load),
+    .test_enable(scan_en),
+    .gated_clk(next_clk)
+  );
+
+  always_ff @(posedge next_clk or negedge rst_n) begin
     if (!rst_n) begin
       next_word <= '0;
-    end else if (next_free && first_valid) begin
+    end else begin
       next_word <= first_word;
     end
   end
@@ -109,18 +136,35 @@ module evb_out_stage (
     end
   end
 
-  always_ff @(posedge spine_clk or negedge rst_n) begin
+  // buffer entries
+  evb_clock_gate u_first_gate (
+    .clk(spine_clk),
+    .rst_n(rst_n),
+    .enable(first_load),
+    .test_enable(scan_en),
+    .gated_clk(first_clk)
+  );
+
+  always_ff @(posedge first_clk or negedge rst_n) begin
     if (!rst_n) begin
       first_word <= '0;
-    end else if (first_load) begin
+    end else begin
       first_word <= second_valid ? second_word : in_word;
     end
   end
 
-  always_ff @(posedge spine_clk or negedge rst_n) begin
+  evb_clock_gate u_second_gate (
+    .clk(spine_clk),
+    .rst_n(rst_n),
+    .enable(second_load),
+    .test_enable(scan_en),
+    .gated_clk(second_clk)
+  );
+
+  always_ff @(posedge second_clk or negedge rst_n) begin
     if (!rst_n) begin
       second_word <= '0;
-    end else if (second_load) begin
+    end else begin
       second_word <= in_word;
     end
   end

@@ -53,6 +53,13 @@ module evb_status
   logic read_next;
   logic [31:0] value;
   logic [31:0] top_value;
+  logic dump_start;
+  logic dump_step;
+  logic stat_addr_load;
+  logic dump_clk;
+  logic request_clk;
+  logic stat_addr_clk;
+  logic word_clk;
 
   // capture of one value
   assign word_free = !word_valid || word_taken;
@@ -65,21 +72,48 @@ module evb_status
   assign address_next = last_in_source ? '0 : address + 1'b1;
   assign read_next = capture && source_next < TOP_SOURCE;
 
-  always_ff @(posedge spine_clk or negedge rst_n) begin
+  // dump position
+  assign dump_start = request && !dump;
+  assign dump_step = dump_start || capture;
+
+  evb_clock_gate u_dump_gate (
+    .clk(spine_clk),
+    .rst_n(rst_n),
+    .enable(dump_step),
+    .test_enable(scan_en),
+    .gated_clk(dump_clk)
+  );
+
+  always_ff @(posedge dump_clk or negedge rst_n) begin
     if (!rst_n) begin
       dump <= 1'b0;
       source <= '0;
       address <= '0;
-      request_number <= '0;
-    end else if (request && !dump) begin
+    end else if (dump_start) begin
       dump <= 1'b1;
       source <= '0;
       address <= '0;
-      request_number <= request_number + 1'b1;
-    end else if (capture) begin
+    end else begin
       dump <= !(source == TOP_SOURCE && last_in_source);
       source <= source_next;
       address <= address_next;
+    end
+  end
+
+  // request count
+  evb_clock_gate u_request_gate (
+    .clk(spine_clk),
+    .rst_n(rst_n),
+    .enable(dump_start),
+    .test_enable(scan_en),
+    .gated_clk(request_clk)
+  );
+
+  always_ff @(posedge request_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      request_number <= '0;
+    end else begin
+      request_number <= request_number + 1'b1;
     end
   end
 
@@ -88,7 +122,7 @@ module evb_status
     if (!rst_n) begin
       stat_valid <= '0;
       read_wait <= '0;
-    end else if (request && !dump) begin
+    end else if (dump_start) begin
       stat_valid <= 4'b0001;
       read_wait <= 2'd2;
     end else if (read_next) begin
@@ -100,12 +134,22 @@ module evb_status
     end
   end
 
-  always_ff @(posedge spine_clk or negedge rst_n) begin
+  assign stat_addr_load = dump_start || read_next;
+
+  evb_clock_gate u_stat_addr_gate (
+    .clk(spine_clk),
+    .rst_n(rst_n),
+    .enable(stat_addr_load),
+    .test_enable(scan_en),
+    .gated_clk(stat_addr_clk)
+  );
+
+  always_ff @(posedge stat_addr_clk or negedge rst_n) begin
     if (!rst_n) begin
       stat_addr <= '0;
-    end else if (request && !dump) begin
+    end else if (dump_start) begin
       stat_addr <= '0;
-    end else if (read_next) begin
+    end else begin
       stat_addr <= {2'b00, address_next};
     end
   end
@@ -132,10 +176,18 @@ module evb_status
     end
   end
 
-  always_ff @(posedge spine_clk or negedge rst_n) begin
+  evb_clock_gate u_word_gate (
+    .clk(spine_clk),
+    .rst_n(rst_n),
+    .enable(capture),
+    .test_enable(scan_en),
+    .gated_clk(word_clk)
+  );
+
+  always_ff @(posedge word_clk or negedge rst_n) begin
     if (!rst_n) begin
       word <= '0;
-    end else if (capture) begin
+    end else begin
       word <= {WORD_STATUS, source, 3'b000, 2'b00, address, request_number, 8'b0, value};
     end
   end
@@ -144,12 +196,22 @@ module evb_status
   assign counter_event = {item_discarded, window_discarded, timeout_dropped, crc_sent, late_sent};
 
   for (genvar index = 0; index < COUNTERS; index++) begin : g_counter
-    always_ff @(posedge spine_clk or negedge rst_n) begin
+    logic counter_clk;
+
+    evb_clock_gate u_counter_gate (
+      .clk(spine_clk),
+      .rst_n(rst_n),
+      .enable(clear || (counter_event[index] && counter[index] != '1)),
+      .test_enable(scan_en),
+      .gated_clk(counter_clk)
+    );
+
+    always_ff @(posedge counter_clk or negedge rst_n) begin
       if (!rst_n) begin
         counter[index] <= '0;
       end else if (clear) begin
         counter[index] <= '0;
-      end else if (counter_event[index] && counter[index] != '1) begin
+      end else begin
         counter[index] <= counter[index] + 1'b1;
       end
     end

@@ -3,6 +3,7 @@
 // output FIFO and the output stage. Status words share the FIFO input with
 // the framer. The spine runs on one coarse clock gate that opens only while
 // it has work, and the port registers sit on gates of their own outside it.
+// Below the coarse gate, register groups with an enable have fine gates.
 module evb_top
   import evb_pkg::*;
 (
@@ -276,6 +277,7 @@ module evb_top
   evb_epoch u_epoch (
     .clk(spine_clk),
     .rst_n(top_rst_n),
+    .scan_en(scan_en),
     .item_valid(node_valid[2]),
     .item(node_item[2]),
     .item_pop(node_pop[2]),
@@ -320,6 +322,7 @@ module evb_top
   evb_framer u_framer (
     .clk(spine_clk),
     .rst_n(top_rst_n),
+    .scan_en(scan_en),
     .item_valid(epoch_valid),
     .item_word(epoch_word),
     .item_time_high(epoch_time_high),
