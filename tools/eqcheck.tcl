@@ -1,6 +1,6 @@
 # Equivalence of a netlist with the RTL: tclsh tools/eqcheck.tcl -top T -netlist N -hints DIR -work DIR [options] -- FILE..
 
-set options {-blackbox "" -scan 0 -threads 4 -cores 0-3 -wall 1800}
+set options {-blackbox "" -scan 0 -race "" -threads 4 -cores 0-3 -wall 1800}
 set split [lsearch -exact $argv --]
 set options [dict merge $options [lrange $argv 0 [expr {$split - 1}]]]
 set sources [lmap file [lrange $argv [expr {$split + 1}] end] { file normalize $file }]
@@ -88,6 +88,11 @@ puts $job "reset_cycles: 3"
 puts $job "control_rule: off"
 if {$scan} {
     puts $job "constants: {scan_en: 0}"
+}
+# With -race hold, a clock edge at the tick where a reset releases sees the register still in
+# reset. Sign-off's removal check on the clears is what makes that true in silicon.
+if {[dict get $options -race] ne ""} {
+    puts $job "race: [dict get $options -race]"
 }
 set channel [open $work/in/hints/hints.lec]
 foreach line [split [read $channel] \n] {

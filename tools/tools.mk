@@ -55,7 +55,10 @@ eqcheck-top: $(TOP_SYNTH)/evb_top.v
 
 # The synthesized netlist of this RTL against the RTL of an earlier release, so
 # that a release that must keep its function proves it. The earlier RTL comes
-# out of git at BASE_COMMIT with its own file lists.
+# out of git at BASE_COMMIT with its own file lists. Fine clock gates open in
+# scan shift and at the edge that releases the reset, where the earlier
+# registers held, so the check holds scan_en at 0 and lets that edge see the
+# reset (-race hold).
 BASE_COMMIT ?= 4801313
 BASE_RTL = $(BUILD)/base_rtl/$(BASE_COMMIT)
 base_files = $(addprefix $(BASE_RTL)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(BASE_RTL)/designs/$(1).json 2>/dev/null))
@@ -68,12 +71,12 @@ $(BASE_RTL)/designs/%.json:
 .PHONY: eqcheck-base-part eqcheck-base-top
 eqcheck-base-part: $(PART_SYNTH)/evb_part.v $(BASE_RTL)/designs/evb_part.json
 	tclsh tools/eqcheck.tcl -top evb_part -netlist $(PART_SYNTH)/evb_part.v -hints $(PART_SYNTH)/hints \
-	  -work $(BUILD)/eqcheck/evb_part_base -scan 0 -threads $(TOOL_THREADS) -cores $(TOOL_CORES) -wall $(EQ_WALL_S) \
+	  -work $(BUILD)/eqcheck/evb_part_base -scan 1 -race hold -threads $(TOOL_THREADS) -cores $(TOOL_CORES) -wall $(EQ_WALL_S) \
 	  -- $(call base_files,evb_part)
 
 eqcheck-base-top: $(TOP_SYNTH)/evb_top.v $(BASE_RTL)/designs/evb_top.json
 	tclsh tools/eqcheck.tcl -top evb_top -netlist $(TOP_SYNTH)/evb_top.v -hints $(TOP_SYNTH)/hints \
-	  -blackbox evb_part -work $(BUILD)/eqcheck/evb_top_base -scan 0 -threads $(TOOL_THREADS) -cores $(TOOL_CORES) -wall $(EQ_WALL_S) \
+	  -blackbox evb_part -work $(BUILD)/eqcheck/evb_top_base -scan 1 -race hold -threads $(TOOL_THREADS) -cores $(TOOL_CORES) -wall $(EQ_WALL_S) \
 	  -- $(call base_files,evb_top)
 
 # tool-neutral name used by the top Makefile and CI
