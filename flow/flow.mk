@@ -135,8 +135,8 @@ endef
 
 # partition
 $(eval $(call stage,evb_part,cts/evb_part,flow/evb_part/cts.tcl,\
-  flow/common/closing.tcl tools/pnr.mk $(PART)/place/evb_part.odb $(PART_SDC),$(PART_ENV),\
-  $(PART)/cts/evb_part.odb $(PART)/cts/evb_part.def))
+  flow/common/closing.tcl tools/pnr.mk $(PART)/place/evb_part.odb $(PART_SDC),\
+  $(PART_ENV) CTS_ARGS="$(CTS_ARGS) $(PART_CTS_ARGS)",$(PART)/cts/evb_part.odb $(PART)/cts/evb_part.def))
 $(eval $(call stage,evb_part,route/evb_part,flow/evb_part/route.tcl,\
   flow/common/closing.tcl $(PART)/cts/evb_part.odb $(PART_SDC),$(PART_ENV),\
   $(PART)/route/evb_part.odb $(PART)/route/evb_part.def))

@@ -261,10 +261,13 @@ proc attach_clock_pins {detached fanout_limit} {
 # Repair leaves nets under case analysis alone. The scan enable, which the
 # flow's functional constraints hold at 0, is constant in both modes, but
 # sign-off still holds its tree to the slew limit, so it is freed while the
-# limits are repaired. The margin is kept for the wires that routing adds.
-proc repair_design_rules {slew_margin} {
+# limits are repaired, unless the caller holds it. The margin is kept for the
+# wires that routing adds.
+proc repair_design_rules {slew_margin {scan_enable free}} {
   set port [get_ports $::scan_enable_port]
-  unset_case_analysis $port
+  if {$scan_enable eq "free"} {
+    unset_case_analysis $port
+  }
   repair_design -slew_margin $slew_margin -cap_margin $slew_margin
   set_case_analysis 0 $port
 }

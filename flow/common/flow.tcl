@@ -74,6 +74,120 @@ proc repair_design_with_scan_enable {} {
   set_case_analysis 0 $port
 }
 
+# placement
+
+# The net that reaches the most pins of one name, such as RESET_B.
+proc net_to_most_pins {pin_name} {
+  set best ""
+  set most 0
+  foreach net [[ord::get_db_block] getNets] {
+    set count 0
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] eq $pin_name} {
+        incr count
+      }
+    }
+    if {$count > $most} {
+      set best $net
+      set most $count
+    }
+  }
+  return $best
+}
+
+# tie cells
+
+proc is_tie {master} {
+  return [expr {[$master getType] in {CORE_TIEHIGH CORE_TIELOW} || [regexp {_tie(hi|lo)} [$master getName]]}]
+}
+
+# Puts a cell into the placement region under its location, so that the
+# legalizer, which keeps other cells out of the regions, leaves it there.
+proc join_region_at {inst} {
+  lassign [$inst getLocation] x y
+  foreach region [[ord::get_db_block] getRegions] {
+    foreach box [$region getBoundaries] {
+      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+        $region addInst $inst
+        return
+      }
+    }
+  }
+}
+
+# Lets one tie cell hold up to fanout_limit constant pins of a macro that
+# lie within reach microns of each other along its pin edge, and puts it in
+# the first row past the halo in front of them. Repair gives every constant
+# pin its own tie, hundreds for each SRAM. The kept ties' nets are marked
+# dont_touch, so that later repair does not split them again. It warns that
+# they hold too many pins and leaves them.
+proc share_macro_ties {master_name fanout_limit reach halo} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set before 0
+  set after 0
+  foreach inst [instances_of $master_name] {
+    set pins {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getITermCount] != 2
+          || [llength [$net getBTerms]]} {
+        continue
+      }
+      set drivers [lmap it [$net getITerms] {expr {[$it isOutputSignal] ? $it : [continue]}}]
+      if {[llength $drivers] != 1 || ![is_tie [[[lindex $drivers 0] getInst] getMaster]]} {
+        continue
+      }
+      set tie [[lindex $drivers 0] getInst]
+      lassign [box_centre [$iterm getBBox]] x y
+      dict lappend pins [[$tie getMaster] getName] [list $x $y $iterm $tie]
+    }
+    dict for {tie_master entries} $pins {
+      # the pins lie along one edge, so sort by the coordinate that varies
+      set xs [lmap entry $entries {lindex $entry 0}]
+      set ys [lmap entry $entries {lindex $entry 1}]
+      set along [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+        >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+      set groups {}
+      set group {}
+      foreach entry [lsort -real -index $along $entries] {
+        if {[llength $group] == $fanout_limit
+            || ([llength $group] && [lindex $entry $along] - [lindex $group 0 $along] > $reach)} {
+          lappend groups $group
+          set group {}
+        }
+        lappend group $entry
+      }
+      lappend groups $group
+      foreach group $groups {
+        set keeper [lindex $group [expr {[llength $group] / 2}] 3]
+        set shared [[$keeper getFirstOutput] getNet]
+        set x [expr {([lindex $group 0 0] + [lindex $group end 0]) / 2}]
+        set y [expr {([lindex $group 0 1] + [lindex $group end 1]) / 2}]
+        set side [expr {$y > [um [[$inst getBBox] yMax]] - 1.0 ? 1 : -1}]
+        $keeper setLocation [expr {round($x * $dbu)}] [expr {round(($y + $side * ($halo + 2.0)) * $dbu)}]
+        $keeper setPlacementStatus PLACED
+        join_region_at $keeper
+        foreach entry $group {
+          lassign $entry x y iterm tie
+          incr before
+          if {$tie eq $keeper} {
+            continue
+          }
+          set old [$iterm getNet]
+          $iterm disconnect
+          $iterm connect $shared
+          odb::dbInst_destroy $tie
+          odb::dbNet_destroy $old
+        }
+        $shared setDoNotTouch 1
+        incr after
+      }
+    }
+  }
+  puts "Ties on $master_name pins: $before pins on $after ties"
+}
+
 # legality
 
 proc block_instances {} {

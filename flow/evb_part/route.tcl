@@ -19,8 +19,12 @@ estimate_parasitics -global_routing
 report_corner_timing $build_dir/route/1_global_route {slow fast}
 
 # repair on global routes
+# The scan enable's tree, built at placement and repaired after the tree,
+# stays held here. Freed on global routes, repair added 282 buffers to it,
+# on nets of seven or eight loads with slews of 0.2 to 0.4 ns and no limit
+# broken.
 repair_timing -setup -setup_margin 0.02 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
-repair_design_rules 20
+repair_design_rules 20 held
 repair_timing -hold -hold_margin 0.1
 detailed_placement
 check_placement

@@ -6,8 +6,13 @@ read_constraints $sdc_files
 set_routing_layers -signal $signal_layers
 
 # global placement
+# The reset net stays out of the placer's own repair, as in the partition.
+# Built there, its tree came out 23 buffers deep.
+set reset_net [net_to_most_pins RESET_B]
+$reset_net setDoNotTouch 1
 global_placement -timing_driven -routability_driven \
   -density $place_density -random_seed $place_seed
+$reset_net setDoNotTouch 0
 save_stage $build_dir/place/4_global_place
 
 # scan stitch by location
@@ -17,6 +22,11 @@ save_stage $build_dir/place/5_scan_stitch
 # repair and legalization
 estimate_parasitics -placement
 repair_design_with_scan_enable
+
+# SRAM ties
+# One tie holds up to eight of an SRAM's constant pins, the fanout limit,
+# along 80 um of its pin edge.
+share_macro_ties $sram_master 8 80.0 $macro_halo
 global_connect
 detailed_placement
 check_placement

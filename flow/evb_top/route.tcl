@@ -13,8 +13,11 @@ set_routing_layers -signal $signal_layers
 # overflowed by 1,971 tracks, and at 0.2 one edge in the south channel,
 # where the output stage runs to the pins, stayed a track short. At 0.15 one
 # gcell at the channel's mouth in the port ring was still a track short in
-# r11, so Metal2 and Metal3 give up only a tenth.
-set_global_routing_layer_adjustment Metal2-Metal3 0.10
+# r11, so Metal3 gives up only a tenth. Metal2 gave up a tenth as well until
+# a later placement left the mouth one to three Metal2 tracks short, so it
+# now holds nothing back. Detailed routing there stayed clean.
+set_global_routing_layer_adjustment Metal2 0.0
+set_global_routing_layer_adjustment Metal3 0.10
 set_global_routing_layer_adjustment Metal4-TopMetal1 0.0
 tee -variable route_log [list global_route -verbose -congestion_report_file $build_dir/route/congestion.rpt]
 puts "Global route overflow: [global_route_overflow $route_log]"
@@ -23,8 +26,11 @@ estimate_parasitics -global_routing
 report_corner_timing $build_dir/route/1_global_route {slow fast}
 
 # repair on global routes
+# The scan enable's tree, built at placement and repaired after the tree,
+# stays held here. Freed on global routes, repair added over a hundred
+# buffers to it, on nets of seven or eight loads with no limit broken.
 repair_timing -setup -setup_margin 0.02 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
-repair_design_rules 20
+repair_design_rules 20 held
 repair_timing -hold -hold_margin 0.1
 detailed_placement
 check_placement
