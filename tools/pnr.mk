@@ -7,3 +7,11 @@ DEF_TOOL = QT_QPA_PLATFORM=offscreen openroad -threads $(PNR_THREADS) -no_splash
 # The tree builder's own options: a skew bound, without which it spends
 # skew on data paths, and no copies of the clock gates.
 export CTS_ARGS ?= -max_skew 0.15 -no_gate_clones
+
+# The partition's tree also gets a slew aim of 0.1 ns at the registers.
+# Without it the builder sizes the leaves by how full the rows are, and on a
+# less crowded partition it gave the core clock 1,200 leaf buffers of four
+# registers each, where 680 of seven had served. The top's tree, balanced to
+# the partitions' insertion delay, came out larger with the aim, so it keeps
+# the builder's own.
+PART_CTS_ARGS ?= -max_slew 0.1
