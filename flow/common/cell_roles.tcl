@@ -71,7 +71,7 @@ proc unit_of_name {name} {
 set inserted_roles {
   {^clkbuf_}                                          {clock tree}
   {^(input|output)\d+$|^scan_out_buffer_}             {port buffers}
-  {^hold\d+$}                                         {hold repair}
+  {^(hold|input_hold)\d*$}                            {hold repair}
   {^(rebuffer|split|clone)\d+$}                       {setup repair}
   {^(fanout|load_slew|max_cap|max_length|wire)\d+$}   {design-rule repair}
   {^macro_output_buffer\d+$}                          {SRAM output buffers}
