@@ -111,6 +111,43 @@ proc remove_placement_regions {} {
   }
 }
 
+# A partition input pin whose abstract gives a large antenna ratio of its
+# own wires (ANTENNAMAXAREACAR) leaves the top's wire little of the limit,
+# and the router's check does not add the two. Each such pin of every
+# instance gets a diode beside it on the top's side.
+proc protect_block_inputs {master_name lef diode_master car_floor} {
+  set pins {}
+  set in [open $lef]
+  set pin ""
+  while {[gets $in line] >= 0} {
+    if {[regexp {^\s*PIN\s+(\S+)} $line -> name]} {
+      set pin $name
+    } elseif {$pin ne "" && [regexp {^\s*ANTENNAMAXAREACAR\s+(\S+)} $line -> car] && $car > $car_floor} {
+      dict set pins $pin 1
+    }
+  }
+  close $in
+  set block [ord::get_db_block]
+  set diode [[ord::get_db] findMaster $diode_master]
+  set dbu [$block getDefUnits]
+  set count 0
+  foreach inst [instances_of $master_name] {
+    foreach pin [lsort [dict keys $pins]] {
+      set iterm [$inst findITerm $pin]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      lassign [box_centre [$iterm getBBox]] x y
+      set cell [odb::dbInst_create $block $diode "block_diode_$count"]
+      $cell setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+      $cell setPlacementStatus PLACED
+      [$cell findITerm A] connect [$iterm getNet]
+      incr count
+    }
+  }
+  puts "Diodes beside $master_name pins: $count on [dict size $pins] pins of each instance"
+}
+
 # clock tree
 
 # Clock gates of the netlist with how many gates stand above each.

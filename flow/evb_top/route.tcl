@@ -6,6 +6,15 @@ open_stage_corners $build_dir/cts/$design
 read_built_constraints $sdc_files
 set_routing_layers -signal $signal_layers
 
+# diodes at partition inputs
+# Sign-off adds the ratio that a partition's abstract gives for its own
+# wires to that of the top's wire, and the router does not. A scan input of
+# u_part3 came to 223 against the limit of 200 (r20), of which 73 were the
+# partition's own.
+protect_block_inputs $partition_master $partition_views/$partition_master.lef sg13g2_antennanp 50.0
+global_connect
+detailed_placement
+
 # global route
 # The top's rows are about a quarter full, so little capacity is held back
 # for pin access. The 40 um channels between the partitions need every
@@ -65,6 +74,16 @@ if {$overflow > 0 || $worst < $setup_floor} {
 }
 
 # detailed route
+detailed_route -output_drc $build_dir/route/drc.rpt -verbose 1
+
+# antennas on the routed wires
+# The partition's own wires take about a tenth of the limit at most of its
+# pins, which the router's check leaves out, and detailed routing lengthens
+# some wires after the repair on global routes. A stat_addr pin of u_part3
+# came to 207 against the limit of 200 in sign-off (r20). Nets within 12% of
+# the limit by the router's count get a diode and are routed again.
+repair_antennas sg13g2_antennanp -ratio_margin 12
+global_connect
 detailed_route -output_drc $build_dir/route/drc.rpt -verbose 1
 check_antennas
 save_stage $build_dir/route/$design
