@@ -517,9 +517,124 @@ partly assembled hit, a buffer or queue that will move, a transfer offered or
 accepted at one of its ports, or a configuration or status access pending.
 The port-capture registers sit outside the coarse gate because the valid that
 they capture is what opens it. A level thus always wakes for its neighbour,
-and a configuration write to a sleeping partition is not lost. The fine
-gates are not written by hand. Synthesis infers them from the register
-enables and uses the same gate cell with the same test enable.
+and a configuration write to a sleeping partition is not lost.
+
+The fine gates are instantiated in the RTL, one ``evb_clock_gate`` for each
+register group of four bits or more that holds its value through an enable.
+Synthesis cannot infer them here. Every flop's clear comes through the reset
+synchronizer's test-mode bypass, and synthesis keeps the hold multiplexer of
+any enable behind such a clear (tools, Clock gating). A gated group loads its
+next value at every edge that its gate passes, so it has no hold
+multiplexer. The gate's enable is the union of the conditions under which
+the group changes, written from the same signals as the 1.0 enable.
+
+Two kinds of group keep a hold choice behind their gate. The head buffer
+entries and the merge node entries move on a pop that comes late in the
+cycle from the merge tree, through the buffers of the 60-bit item choice.
+Their gates open on an earlier superset (an entry that may move, or any
+load), and the pop still chooses between load and hold at the flops. The
+framing state of each link front end takes a few bits at a time within a
+word, so 7 of its 8 bits keep their own hold arms.
+
+.. list-table:: Fine gates by unit (synthesized netlists, run r18)
+   :header-rows: 1
+   :widths: 34 10 10 16 30
+
+   * - Unit
+     - Gates
+     - Flops
+     - Flops per gate
+     - Enabled flops left ungated
+   * - link front ends (8)
+     - 32
+     - 1,128
+     - 8 to 57
+     - none; the port-capture registers stay on their own gates
+   * - partition registers
+     - 52
+     - 788
+     - 4 to 32
+     - none with an enable; ``link_enable`` and ``link_holds`` load every
+       cycle
+   * - head buffers (8)
+     - 16
+     - 912
+     - 57
+     - ``valid``, 2 bits
+   * - merge nodes (7)
+     - 14
+     - 840
+     - 60
+     - single valid and closed flags
+   * - queue memory
+     - 16
+     - 96
+     - 6
+     - ``last_link`` of the queue writer, 3 bits
+   * - refill
+     - 0
+     - 0
+     - \-
+     - ``issue_link`` and ``capture_link``, 3 bits each
+   * - partition stream output
+     - 1
+     - 60
+     - 60
+     - none
+   * - spine epoch
+     - 4
+     - 269
+     - 21 to 84
+     - none
+   * - spine framer
+     - 6
+     - 253
+     - 16 to 64
+     - five one-bit state flags
+   * - spine output FIFO
+     - 3
+     - 80
+     - 8 to 64
+     - none
+   * - spine output stage
+     - 4
+     - 256
+     - 64
+     - ``next_valid``, 1 bit
+   * - spine configuration
+     - 9
+     - 85
+     - 5 to 16
+     - none
+   * - spine status
+     - 9
+     - 170
+     - 8 to 64
+     - none
+   * - spine merge nodes (3)
+     - 6
+     - 372
+     - 62
+     - single valid and closed flags
+   * - stream receivers (4)
+     - 0
+     - 0
+     - \-
+     - ``read_slot`` and ``write_slot``, 2 bits each; the receivers' data
+       registers were already on their own port-capture gates
+
+Each gate's test enable is ``scan_en``, as for the coarse gates, so every
+flop is clocked in scan shift. The wrapper also holds each gate open while
+the level is in reset. A gated flop then sees the edge at which the reset
+releases, and it keeps its reset value there only because its clear is still
+asserted at that edge. Sign-off's removal check on every clear covers this,
+and the equivalence check against release 1.0 takes the same assumption.
+
+The clock tree is built below the innermost gates first and then level by
+level up to the clock port, so each pass balances the branches below the
+gates that it drives (layout flow, clock tree stage). Each gate's enable is
+timed by the clock-gating check of its cell in both modes at all three
+corners.
 
 The silent-link prescaler of each partition counts 16 cycles on the ungated
 branch. Its tick opens the coarse gate for the one cycle in which the timers
@@ -538,10 +653,12 @@ for the timers. With eight links each sending an event every 1,783 cycles it
 is open for about a fifth of the cycles (an estimate), and below it only the
 fine groups that move are clocked. The idle run gives the activity, and
 power analysis of the routed netlist with that activity and with the
-workload run's activity gives the ratio. On the frozen RTL it came to 13.0%
-of the workload's standard-cell power (run r13), and a probe on the gates,
-outside the testbench, found the partitions' coarse gates open in 9 to 11%
-of the idle run's cycles (run r12).
+workload run's activity gives the ratio. With the fine gates it came to
+14.4% of the workload's standard-cell power (run r21), and 13.0% in release
+1.0 without them (run r13). The fine gates cut both runs' power, the
+workload's most. A probe on the gates, outside the testbench, found the
+partitions' coarse gates open in 9 to 11% of the idle run's cycles (run
+r12).
 
 Scan
 ----
@@ -684,132 +801,128 @@ Size
 ~~~~
 
 The specification estimated 17,000 cells for the partition and 11,000 for
-the top. The routed layouts of the frozen RTL (run r14) hold 26,298 and
-15,463 standard cells, fill left out. ``make size-report`` sorts every cell
-of the synthesized, placed and routed netlists of each level into a role and
-writes the tables to ``build/LEVEL/final/cell_roles.rpt``. It fails when a
-cell fits no role, so each table adds up to the level's total. Cells that the
-layout adds are known by the names that placement, the clock tree and repair
-give them. Synthesis names only the flops and the cells that the RTL
-instantiates, so we count an unnamed gate with the unit of the nearest named
-cells that it feeds.
+the top. ``make size-report`` sorts every cell of the synthesized, placed
+and routed netlists of each level into a role and writes the tables to
+``build/LEVEL/final/cell_roles.rpt``. It fails when a cell fits no role, so
+each table adds up to the level's total. Cells that the layout adds are
+known by the names that placement, the clock tree and repair give them.
+Synthesis names only the flops and the cells that the RTL instantiates, so
+we count an unnamed gate with the unit of the nearest named cells that it
+feeds. Fill is left out.
 
-Routed cells by role in run r14, with the block as four partitions and the
-top:
+Release 1.1 took cells and power out of the block without changing its
+function, outlines or pins. Three changes did it:
 
-====================== ======= ======= ======= ======= ======= =========
-Role                   Partition       Top             Block
----------------------- --------------- --------------- -----------------
-\                      cells   um2     cells   um2     cells   um2
-====================== ======= ======= ======= ======= ======= =========
-functional gates       14,723  137,435 7,246   65,237  66,138  614,977
-flops, all scan        4,225   268,820 2,659   168,986 19,559  1,244,266
-clock gates            13      401     25      771     77      2,375
-clock tree             779     34,025  630     23,843  3,746   159,943
-setup repair           4,298   31,277  3,054   25,456  20,246  150,564
-design-rule repair     1,337   10,375  517     4,552   5,865   46,052
-SRAM output buffers    41      298     10      73      174     1,265
-hold buffers           62      601     139     1,540   387     3,944
-port buffers           292     4,081   670     4,879   1,838   21,203
-tie cells              517     3,752   510     3,701   2,578   18,709
-antenna diodes         2       11      3       16      11      60
-synthesis buffers      9       65      0       0       36      260
-total                  26,298  491,140 15,463  299,055 120,655 2,263,615
-====================== ======= ======= ======= ======= ======= =========
+* Fine clock gates in the RTL (Clocks and clock gating, run r18). A gated
+  register group has no hold multiplexer, and its flops are clocked only
+  when the group loads.
+* The reset net is left out of the placer's own repair and gets its tree
+  from repair once the cells stand, and the scan enable's tree is held on
+  global routes (run r19). The placer repairs slew, load and fan-out while
+  it places and names those buffers ``rebuffer``, so the table counts them
+  under setup repair.
+* One tie cell holds up to eight constant pins of an SRAM within 80 um along
+  its pin edge, the fan-out limit of the SDC and the Liberty (run r19).
 
-Setup repair counts the buffers that timing-driven global placement inserts
-and the few that repair adds after the clock tree. Design-rule repair counts
-the buffers for slew, load, fan-out and wire length. The SRAM output buffers
-are those that the flow puts between an SRAM output and its far loads. The
-synthesized netlists hold 20,058 and 10,503 cells, and the placed ones 24,496
-and 13,724.
+Cells by role, release 1.0 (run r17) and 1.1 (run r21):
 
-The units, with the flops of each and the gates counted with them:
+====================== =============== =============== =============== ===============
+Role                   Partition 1.0   Partition 1.1   Top 1.0         Top 1.1
+\                      placed, routed  placed, routed  placed, routed  placed, routed
+====================== =============== =============== =============== ===============
+functional gates       14,723  14,723  12,366  12,366  7,246   7,246   5,405   5,405
+flops, all scan        4,225   4,225   4,225   4,225   2,659   2,659   2,659   2,659
+clock gates            13      13      144     144     25      25      66      66
+clock tree             0       779     0       1,192   0       630     0       755
+setup repair           4,033   4,298   2,828   2,933   2,958   3,054   2,302   2,512
+design-rule repair     972     1,337   1,188   1,300   324     517     686     768
+hold repair            0       62      0       52      0       139     0       477
+port buffers           4       292     4       291     2       670     2       670
+SRAM output buffers    0       41      0       42      0       10      0       11
+tie cells              517     517     69      69      510     510     68      68
+antenna diodes         0       2       0       2       0       3       0       21
+synthesis buffers      9       9       17      17      0       0       3       3
+**total**              24,496  26,298  20,841  22,633  13,724  15,463  11,191  13,415
+====================== =============== =============== =============== ===============
 
-========= ============================================ ======= ======= =======
-Level     Unit                                         Flops   Gates   um2
-========= ============================================ ======= ======= =======
-partition link front ends (``evb_link_rx``, 8)         1,288   4,010   122,291
-partition registers (``evb_part_regs``)                918     3,666   91,905
-partition queue writer and memory                      99      903     14,809
-partition refill                                       65      31      4,445
-partition head buffers (8)                             928     2,969   85,373
-partition merge nodes (7)                              861     2,867   80,362
-partition reset synchronizer                           2       0       127
-partition stream output and core gate enable           64      277     6,944
-top       stream receivers (``evb_strm_in``, 4)        1,032   1,045   75,374
-top       merge nodes (3)                              380     1,233   35,194
-top       epoch                                        271     1,058   26,719
-top       framer                                       260     1,748   32,304
-top       output FIFO                                  156     354     13,220
-top       output stage                                 261     622     21,805
-top       configuration                                110     260     9,123
-top       status                                       183     749     18,530
-top       reset synchronizer                           2       0       127
-top       waiting flags and spine gate enable          4       177     1,827
-========= ============================================ ======= ======= =======
+The block (four partitions and the top) held 111,708 placed and 120,655
+routed cells in 1.0 and holds 94,555 and 103,947 in 1.1, 14% fewer. The
+groups that went, and their causes:
 
-The difference from the estimates splits into the functional logic and the
-cells that the layout adds:
+* Functional gates, 2,357 fewer in the partition and 1,841 in the top: the
+  hold multiplexers of the gated groups. 1,752 flops of the head buffer and
+  merge node entries keep theirs behind a superset gate, since their pop
+  comes late.
+* Setup repair, 1,365 fewer routed in the partition and 542 in the top:
+  mostly the placer's buffers on the reset, whose tree it had built 18 deep
+  on the rough placement.
+* Tie cells, 448 fewer in the partition and 442 in the top.
 
-=================================================== ========= =======
-Item                                                Partition Top
-=================================================== ========= =======
-specification's estimate                            17,000    11,000
-functional gates, flops and clock gates             18,961    9,930
-cells added by the layout                           7,337     5,533
-routed                                              26,298    15,463
-=================================================== ========= =======
+Two groups grew. The clock tree has a branch below each fine gate (413
+cells more in the partition, 125 in the top), and the top's hold repair
+grew by 338 cells, 22 of them delay cells on input paths into the top's own
+registers that flat timing asks for (run r20). The port buffers stay, since
+sign-off wants a buffer between each switching port and the logic. The
+design-rule repair was read the same way and holds the buffers that the
+fan-out limit of 8 needs on the reset and scan enable.
 
-The causes, as measured:
+Release 1.0 and 1.1 side by side, from the release runs (r17 and r21):
 
-* Repair and the clock tree add 7,337 cells to the partition (28% of its
-  count) and 5,533 to the top (36%). Setup repair is the largest share,
-  4,298 and 3,054 cells, and 4,033 of the partition's are already in the
-  placed netlist. Most of the added cells are the smallest buffers and
-  inverters, so they take only 17% of the partition's area.
-* Synthesis infers no clock gates from register enables, so every enabled
-  register holds its value through its own next-state logic. In the
-  synthesized partition 3,829 of the 4,225 flops take their own output back
-  within two cells, through 4,051 gates of 37,564 um2 (in the top 1,540 of
-  2,659 flops, through 1,620 gates). Counters account for some of these.
-  Without them the partition's functional gates come to about 10,700, under
-  the 12,900 of the estimate.
-* Every flop of the kit that we use has a reset pin, and all 4,225 flops of
-  the partition are on the reset, so no register needs a tie cell. All 517
-  tie cells of the partition (510 in the top) hold unused SRAM inputs: the
-  BIST port, the bit masks, the write data of port B and 7 spare data bits.
-  Synthesis drives them from its 2 tie cells through 146 buffers, and repair
-  at placement gives each pin a tie cell of its own.
-* The partition has 4,225 flops against the 4,100 of the estimate, and the
-  top 2,659 against about 2,000.
-* The scan swap adds no cells but makes the flops 30% larger (206,985 to
-  268,820 um2 in the partition).
-* The port buffers are 292 in the partition and 670 in the top, since
-  sign-off wants a buffer between each switching port and the logic.
+============================================ ================= =================
+Figure                                       Release 1.0       Release 1.1
+============================================ ================= =================
+standard-cell area, partition (um2)          491,140           467,731
+standard-cell area, top (um2)                299,055           284,382
+standard-cell area, block (um2)              2,263,615         2,155,306
+partition utilization, placed and routed     46.8%, 50.8%      43.5%, 48.4%
+workload power, standard cells (mW)          183.9             50.1
+  of which the clock tree                    87.0 (47%)        24.4 (49%)
+idle power, standard cells (mW)              23.8              7.2
+  of which the clock tree                    11.8 (50%)        4.5 (62%)
+idle over workload (limit 15%)               13.0%             14.4%
+worst setup, partition and top (ns)          +0.419, +0.728    +0.145, +0.545
+worst hold, partition and top (ns)           +0.047, +0.069    +0.050, +0.057
+flat port-register skew, slow and fast (ns)  0.164, 0.129      0.482, 0.151
+static IR drop, partition, top, sum (VSS)    0.044%, 0.430%,   0.032%, 0.318%,
+                                             0.473%            0.349%
+============================================ ================= =================
 
-The area came out as planned. The partition's 491,140 um2 of standard
-cells fill 50.8% of the core less the SRAMs, under the 52% of the outline,
-and grew by 1.18 from the scan-swapped synthesized area. The top's 299,055
-um2 is 15% over the 260,000 um2 estimated under Top arrangement, mostly by its
-larger flop count.
+Slack is sign-off's, IR drop that of ``make check-ir`` and the skew that of
+``make check-flat``. The partition's worst setup path now runs from
+``scan_in[1]`` to the first flop of its chain under the 5.5 ns scan-input
+budget in mode ``func``. The top's registers now end about 0.3 ns after the
+partitions' at the slow corner, which the flat skew shows (run r20).
 
-The planned size is now that of run r14, rounded up to the next hundred
-cells and thousand um2:
+Power is that of the whole block at the typical corner on the testbench's
+workload and idle runs, from ``make check-idle-power``. Fine gating takes
+the registers' own clock power with it, so the workload's power fell to
+about a quarter. The idle ratio rose, because the idle run's power was
+mostly the ungated tree and the port-capture registers, which stay.
+
+The partition utilization of 1.1 is 48.4% of the 1.0 outline's core less
+the SRAMs. At 52% and the growth of 1.20 from the scan-swapped area to the
+routed area that the floorplan's outline report applies (1.1 came to 1.19),
+the partition would need 1,460.16 x 778.68 um,
+and the top's die with the same spine, channels and ring would be
+3,020.64 x 1,897.56 um. These are for a later derivative. Release 1.1 keeps
+the 1.0 outlines and pins.
+
+The synthesized netlists hold 17,302 and 8,613 standard cells (20,058 and
+10,503 in 1.0). From synthesis to routing the count grew by 1.31 in the
+partition and 1.56 in the top. The planned size is now that of release 1.1,
+rounded up to the next hundred cells and thousand um2:
 
 =========== ========= ======================
 Level       Cells     Standard cells (um2)
 =========== ========= ======================
-partition   26,300    492,000
-top         15,500    300,000
-block       120,700   2,268,000
+partition   22,700    468,000
+top         13,500    285,000
+block       104,300   2,157,000
 =========== ========= ======================
 
-From synthesis to routing the count grew by 1.31 in the partition and 1.47
-in the top, which is the growth to apply to a later synthesized count. The
-``cells`` figure in each level's sign-off limits (34,000 for the partition,
-22,000 for the top) is a ceiling on the synthesized size at twice the
-specification's estimate, not the planned size.
+The ``cells`` figure in each level's sign-off limits (34,000 for the
+partition, 22,000 for the top) is a ceiling on the synthesized size at twice
+the specification's estimate, not the planned size.
 
 Top arrangement
 ~~~~~~~~~~~~~~~
@@ -916,8 +1029,11 @@ sign-off            VSS   0.040%    0.409%  0.449%  (1299, 990) um
 limit                     1.5%      1.5%    3%
 =================== ===== ========= ======= ======= =====================
 
-The sign-off partition figures are those of its own run in r13, since its
-grid and feed did not change. The worst drop in the top lies in the spine
+In release 1.1 (run r21) ``make check-ir`` gave 0.032%, 0.318% and a sum of
+0.349% on VSS, and sign-off 0.029% and 0.302%.
+
+The sign-off partition figures of the table are those of its own run in r13,
+since its grid and feed did not change. The worst drop in the top lies in the spine
 near the die centre, about 1,500 um from either ring. With the top fed along
 the full length of every strap, as before, its share was 0.074% (r13). Both
 levels stay well within their halves of the budget, so the strap ends are
@@ -995,8 +1111,8 @@ and routed to 29,677, and at depth 2 it synthesized to 20,285
 (:doc:`../runs/r03_head_depth`). Both lie above 17,000, so the depth is 2,
 the nearest. The gap to the estimate comes mostly from the pending-hit
 registers of the front ends and from register enables that synthesis builds
-as feedback multiplexers, since it infers no fine clock gates yet. Size,
-under Floorplan, gives the measured counts by role.
+as feedback multiplexers. Release 1.1 puts most of those registers behind
+fine clock gates. Size, under Floorplan, gives the measured counts by role.
 
 Verification
 ------------
