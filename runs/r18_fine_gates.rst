@@ -102,9 +102,8 @@ Function and equivalence
 Check                                                  Result
 ====================================================== ==========================================
 ``signoff run ... --only design,bench``, both levels   PASS, 15 of 15 runs each
-``make eqcheck-part``, ``eqcheck-top`` (new netlist    EQUIVALENT (exit 0)
-against new RTL)
-``make eqcheck-base-part``, ``eqcheck-base-top`` (new  EQUIVALENT (exit 0), with ``scan_en`` held
+equivalence of each new netlist with the new RTL       EQUIVALENT (exit 0)
+``make equiv-base-part``, ``equiv-base-top`` (new      EQUIVALENT (exit 0), with ``scan_en`` held
 netlist against the RTL of 4801313)                    at 0 and the reset's edge settled
 ``make check-reset-x``                                 8 of 8 on the RTL and the partition netlist
 ====================================================== ==========================================

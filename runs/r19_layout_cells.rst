@@ -12,10 +12,8 @@ Placement buffers
 The 4,033 ``rebuffer`` cells of the placed partition are not setup repair.
 Timing-driven global placement repairs slew, load and fan-out as it places,
 and names its buffers ``rebuffer``, so the size report counted them as setup
-repair. Its log shows the area that this step took, and timing was met by a
-wide margin right after it::
-
-    GPL-0107 ... repair_design delta area: 20495.463 um^2 (+17.26%)
+repair. The placer's log gives 20,495 um2 for that repair, 17.3% of the
+cell area, and timing was met by a wide margin right after it.
 
 ====================================================== ================
 Buffers of the placed partition (1.0)                  Count
