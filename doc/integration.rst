@@ -74,21 +74,25 @@ Clock
 drives the top's registers and the clock pins of the four partitions, whose
 own trees were balanced into it. The insertion delay from the ``clk`` pin to
 the registers of both levels (SRAMs left out) was measured in the
-hand-off's flat timing of the release run r17. Each register's arrival is
-taken midway between the early and late arrival that the 5% derates split.
+hand-off's flat timing of the release run r21 (release 1.1). Each register's
+arrival is taken midway between the early and late arrival that the 5%
+derates split, and the table gives the earliest early and the latest late
+arrival.
 
 ======== ============ ========== ========= =========
 Corner   Registers    Earliest   Mean      Latest
 ======== ============ ========== ========= =========
-slow     19,559       1.668 ns   1.862 ns  2.194 ns
-typ      19,559       1.052 ns   1.175 ns  1.417 ns
-fast     19,559       0.696 ns   0.784 ns  0.962 ns
+slow     19,559       2.177 ns   2.425 ns  3.056 ns
+typ      19,559       1.344 ns   1.519 ns  1.869 ns
+fast     19,559       0.873 ns   0.998 ns  1.198 ns
 ======== ============ ========== ========= =========
 
 The Liberty views model the tree with ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs on ``clk``. Port register skew across both
-levels is 0.142 ns at the slow corner and 0.099 ns at the fast one, against
-a 0.6 ns target.
+levels is 0.535 ns at the slow corner and 0.167 ns at the fast one, against
+a 0.6 ns target. The fine clock gates of release 1.1 deepen the tree, and the
+top's registers end about 0.3 ns after the partitions' at the slow corner
+(mean 2.738 ns against 2.375 ns), which takes most of that skew.
 
 Port timing
 -----------
@@ -96,8 +100,8 @@ Port timing
 The block was closed to these limits at its pins. Every delay counts from
 the mean clock arrival at the block's registers, so a chip-level path sees
 the block's insertion delay on top of it. The hand-off SDC gives the same
-limits from the clock edge at ``clk``, with the top's mean arrival of 1.917
-ns (slow) added to the max delays and 0.798 ns (fast) to the min delays, or
+limits from the clock edge at ``clk``, with the top's mean arrival of 2.738
+ns (slow) added to the max delays and 1.072 ns (fast) to the min delays, or
 taken off for outputs.
 
 ============================================ ==== ============ ============
@@ -240,14 +244,15 @@ and ``evb_part/evb_part_CORNER.spef`` once for each copy:
 The written SDC sources nothing and names no register, so it also serves
 with the Liberty views. Its delays count from the mean arrival at the top's
 own registers. Flat timing counts from the mean over both levels, which is
-about 0.06 ns earlier at the slow corner.
+about 0.31 ns earlier at the slow corner. The top's route stage puts a delay
+cell in front of its own input registers for that difference.
 
 Open items
 ----------
 
-Release 1.0 has no open item that changes these views. The fine clock gates
-that the plan foresaw are not in the netlists, which costs idle power but
-stays within its target. The slow and fast SPEF are the nominal extraction
+Release 1.1 has no open item that changes these views. Its partition is
+``SIGNOFF OPEN`` on the mutant bar of the testbench, which changes nothing in
+the netlists or layouts. The slow and fast SPEF are the nominal extraction
 scaled on capacitance, and the top's release DRC leaves out the kit's extra
 rules, which the partition's own run checks. The release notes list the
 rest.
