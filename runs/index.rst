@@ -37,6 +37,14 @@ Run                            Level    Stage        WNS (ns) TNS (ns) Hold (ns)
 :doc:`r15_signoff_strap_feed`  evb_top  sign-off     +0.728   0        +0.069    0        0   299,055
 :doc:`r17_release`             evb_part sign-off     +0.419   0        +0.047    0        0   491,140
 :doc:`r17_release`             evb_top  sign-off     +0.728   0        +0.069    0        0   299,055
+:doc:`r18_fine_gates`          evb_part synthesis    +0.02    0        \-        \-       \-  332,013 (17,302 cells)
+:doc:`r18_fine_gates`          evb_top  synthesis    +0.03    0        \-        \-       \-  185,555 (8,613 cells)
+:doc:`r19_layout_cells`        evb_part sign-off     +0.377   0        +0.042    0        \-  482,456
+:doc:`r19_layout_cells`        evb_top  sign-off     +0.328   0        +0.086    0        \-  294,666
+:doc:`r20_release_1_1_layouts` evb_part sign-off     +0.145   0        +0.050    0        0   467,731
+:doc:`r20_release_1_1_layouts` evb_top  GDS          +0.548   0        +0.062    0        0   284,387
+:doc:`r21_release_1_1`         evb_part sign-off     +0.145   0        +0.050    0        0   467,731
+:doc:`r21_release_1_1`         evb_top  sign-off     +0.545   0        +0.057    0        0   284,382
 ============================== ======== ============ ======== ======== ========= ======== === ======================
 
 .. toctree::
@@ -59,3 +67,7 @@ Run                            Level    Stage        WNS (ns) TNS (ns) Hold (ns)
    r15_signoff_strap_feed
    r16_mutants_settled
    r17_release
+   r18_fine_gates
+   r19_layout_cells
+   r20_release_1_1_layouts
+   r21_release_1_1
