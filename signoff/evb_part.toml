@@ -1,4 +1,8 @@
 include = "signoff/evb_part.limits.toml"
+# Every tool's time-out three times the default: the mutant check's proof of
+# mutant 17 (a wake term stuck at 1) needs about 10 s of a quiet machine and
+# ended undecided beside the other checks (mutants-only runs on 75ef044).
+patience = 3
 design = "designs/evb_part.json"
 
 [files]
