@@ -51,13 +51,14 @@ sign-off verdict                               PASS at both       OPEN at both
 
 Open items of 1.1:
 
-* The partition's mutant bar is missed: 24 of 30 caught in the release run
+* The partition's mutant bar is missed: 24 of 30 caught in the whole release run
   and 25 in quiet runs, where 26 are needed. Its whole run is therefore
   ``SIGNOFF OPEN``, and the top's ``levels`` check, which follows it, is
   open too. Both rows are in ``signoff/pending``, and the release bars fail
-  on them. Three or four of the survivors change no output, but sign-off's
-  proof of that does not end in time, and the testbench is locked for this
-  release.
+  on them. That three of the survivors change no port after reset is
+  reasoning, not proof: sign-off's proof, which starts from all zeros,
+  finds a difference for two of them and stays undecided for the third. The
+  testbench is locked for this release.
 * The ECO stage has now changed a routed top (24 slew violations mended in
   r21), but it still does not recover a detailed route that stops on an
   unreachable pin.

@@ -143,4 +143,10 @@ Mutant  Change and why no run fails
         early closed flag that 1.0's mutant 25 was
 ======= ==================================================================
 
-The testbench is locked for this release, so no test was added.
+The reasons in the table are the design's reasoning, not proof. Sign-off's
+own proof, which starts from all zeros rather than from reset, finds a
+difference for 21 and 22 (its logs assert the miter in the first and the
+fifth cycle) and reaches its conflict limit on 26 (logs of a mutants-only
+run on commit 75ef044, with and without ``patience = 3``). Mutant 17's
+proof ended in 10 s with the longer time-out and undecided without it, so
+the partition's configuration sets it. The testbench is locked for this release, so no test was added.
