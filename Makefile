@@ -55,7 +55,8 @@ signoff: | $(BUILD)
 	$(SIGNOFF) run signoff/evb_top.toml $(SIGNOFF_FLAGS)
 	$(MAKE) check-scan SCAN_PART_NETLIST=$(BUILD)/evb_part/final/evb_part.v SCAN_TOP_NETLIST=$(BUILD)/evb_top/final/evb_top.v
 	$(MAKE) check-reset-x check-flat floorplan-check check-utilization
-	$(MAKE) check-idle-power check-ir size-report
+	$(MAKE) check-idle-power check-ir size-report gate-timing
+	$(MAKE) equiv-base-part equiv-base-top
 
 # what CI runs on every landing
 .PHONY: ci
