@@ -45,6 +45,8 @@ Run                            Level    Stage        WNS (ns) TNS (ns) Hold (ns)
 :doc:`r20_release_1_1_layouts` evb_top  GDS          +0.548   0        +0.062    0        0   284,387
 :doc:`r21_release_1_1`         evb_part sign-off     +0.145   0        +0.050    0        0   467,731
 :doc:`r21_release_1_1`         evb_top  sign-off     +0.545   0        +0.057    0        0   284,382
+:doc:`r22_release_1_1_rerun`   evb_part sign-off     +0.145   0        +0.050    0        0   467,731
+:doc:`r22_release_1_1_rerun`   evb_top  sign-off     +0.545   0        +0.057    0        0   284,382
 ============================== ======== ============ ======== ======== ========= ======== === ======================
 
 .. toctree::
@@ -71,3 +73,4 @@ Run                            Level    Stage        WNS (ns) TNS (ns) Hold (ns)
    r19_layout_cells
    r20_release_1_1_layouts
    r21_release_1_1
+   r22_release_1_1_rerun
