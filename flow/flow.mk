@@ -161,8 +161,12 @@ $(foreach corner,slow typ fast,$(eval $(call stage,evb_part,views/$(corner),flow
 
 # top
 TOP_ROUTED_ENV := $(TOP_ENV) PARTITION_VIEWS=$(PART)/views
+$(eval $(call stage,evb_top,cts/1_tree,flow/evb_top/tree.tcl,\
+  flow/common/closing.tcl tools/pnr.mk $(TOP)/place/evb_top.odb $(TOP_SDC) $(ROUTED_VIEWS),\
+  $(TOP_ROUTED_ENV) CTS_ARGS="$(TOP_CTS_ARGS)",\
+  $(TOP)/cts/1_tree.odb $(TOP)/cts/1_tree.def))
 $(eval $(call stage,evb_top,cts/evb_top,flow/evb_top/cts.tcl,\
-  flow/common/closing.tcl tools/pnr.mk $(TOP)/place/evb_top.odb $(TOP_SDC) $(ROUTED_VIEWS),$(TOP_ROUTED_ENV),\
+  flow/common/closing.tcl $(TOP)/cts/1_tree.odb $(TOP_SDC) $(ROUTED_VIEWS),$(TOP_ROUTED_ENV),\
   $(TOP)/cts/evb_top.odb $(TOP)/cts/evb_top.def))
 $(eval $(call stage,evb_top,route/evb_top,flow/evb_top/route.tcl,\
   flow/common/closing.tcl $(TOP)/cts/evb_top.odb $(TOP_SDC) $(ROUTED_VIEWS),$(TOP_ROUTED_ENV),\

@@ -42,13 +42,6 @@ repair_timing -setup -setup_margin 0.02 -skip_pin_swap -skip_gate_cloning -skip_
 repair_design_rules 20 held
 repair_timing -hold -hold_margin 0.1
 
-# input hold against the whole block
-# Flat timing counts the input budgets from the mean arrival of every
-# register in both levels. At the slow corner the partitions' registers lie
-# about 0.3 ns before the top's, so input paths into the top's own
-# registers lost that much hold there (r20). Those with less than 0.35 ns
-# in the top's own timing get a delay cell.
-pad_input_hold 0.35 sg13g2_dlygate4sd1_1 {^u_part\d/}
 detailed_placement
 check_placement
 tee -variable route_log [list global_route -verbose -congestion_report_file $build_dir/route/congestion_repaired.rpt]
