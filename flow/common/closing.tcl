@@ -347,27 +347,6 @@ proc buffer_far_macro_outputs {master_name cell reach halo} {
   puts "Buffers on far macro outputs of $master_name: $count"
 }
 
-# Input hold of the top's own registers against the whole block
-# The top's timing counts its input budgets from the mean clock arrival of
-# its own registers, and the partitions' registers do not take part. Each
-# top register data pin that an input port reaches with less than the given
-# hold slack gets a delay cell in front of it.
-proc pad_input_hold {slack_floor delay_cell block_pattern} {
-  set pins {}
-  foreach path [find_timing_paths -from [all_inputs -no_clocks] -path_delay min -slack_max $slack_floor \
-      -group_path_count 10000 -endpoint_path_count 1] {
-    set name [get_full_name [get_property $path endpoint]]
-    if {[string first / $name] < 0 || [regexp $block_pattern $name]} {
-      continue
-    }
-    dict set pins $name 1
-  }
-  foreach name [dict keys $pins] {
-    insert_buffer -buffer_cell $delay_cell -load_pins $name -buffer_name input_hold -net_name input_hold
-  }
-  puts "Delay cells before input hold endpoints: [dict size $pins]"
-}
-
 # routing
 
 # Total overflow from the congestion table that global_route -verbose
