@@ -30,16 +30,16 @@ evb_top,bench_latency_cycles,16
 evb_top,bench_lost_hits,0
 evb_top,bench_power_from_ns,4484
 evb_top,bench_power_to_ns,57404
-evb_top,cell_area_um2,284382
+evb_top,cell_area_um2,281816
 evb_top,core_area_um2,5.88634e+06
 evb_top,die_area_um2,5.96021e+06
 evb_top,excepted_endpoints,5472
 evb_top,exceptions,6
-evb_top,hold_slack_ns,0.057381
+evb_top,hold_slack_ns,0.061344
 evb_top,max_delays_ns,47.35
 evb_top,period_ns,7.35
-evb_top,power_mw,46.3215
-evb_top,setup_slack_ns,0.545355
+evb_top,power_mw,46.067
+evb_top,setup_slack_ns,0.431332
 evb_top,synth_cells,8613
 evb_top,timed_endpoints,17879
-evb_top,wire_length_um,1.31325e+06
+evb_top,wire_length_um,1.3095e+06
