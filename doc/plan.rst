@@ -890,8 +890,29 @@ static IR drop, partition, top, sum (VSS)    0.044%, 0.430%,   0.032%, 0.318%,
 Slack is sign-off's, IR drop that of ``make check-ir`` and the skew that of
 ``make check-flat``. The partition's worst setup path now runs from
 ``scan_in[1]`` to the first flop of its chain under the 5.5 ns scan-input
-budget in mode ``func``. The top's registers now end about 0.3 ns after the
-partitions' at the slow corner, which the flat skew shows (run r20).
+budget in mode ``func``. In the layouts of r21 and r22 the top's registers
+ended about 0.3 ns after the partitions' at the slow corner, which the flat
+skew shows (run r20).
+
+That came from the top's tree. Built with both corners' views loaded, the
+tree builder aimed the top's registers 2.01 ns after the partitions' clock
+pins at the slow corner, where the partitions' own registers sit 1.85 ns
+behind them. The top's tree is now built with the slow corner's views
+alone, under a skew bound of 0.10 ns (run r23). The partition did not
+change. Before and after, on the same RTL:
+
+============================================ ================= =================
+Figure                                       1.1, run r22      1.1, run r23
+============================================ ================= =================
+mean clock arrival, slow: partitions, top    2.415, 2.720 ns   2.307, 2.296 ns
+flat port-register skew, slow and fast (ns)  0.482, 0.151      0.169, 0.156
+top input delay cells                        22                0
+top hold repair cells, routed                477               275
+top cells, routed                            13,415            13,202
+worst setup and hold, top (ns)               +0.545, +0.057    +0.431, +0.061
+flat setup and hold (ns)                     +0.506, +0.050    +0.431, +0.050
+idle over workload                           14.4%             14.4%
+============================================ ================= =================
 
 Power is that of the whole block at the typical corner on the testbench's
 workload and idle runs, from ``make check-idle-power``. Fine gating takes

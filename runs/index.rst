@@ -1,8 +1,8 @@
 Runs
 ====
 
-Each row is one run of the flow from a clean build folder, named by its
-record. Slack is at the slow corner with 5% OCV and the SDC's uncertainty,
+Each row is one run of the flow, named by its record, from a clean build
+folder unless the record says otherwise. Slack is at the slow corner with 5% OCV and the SDC's uncertainty,
 hold at the fast corner once the clock tree exists. Area is standard-cell
 area without fill. A dash means the stage was not reached.
 
@@ -47,6 +47,8 @@ Run                            Level    Stage        WNS (ns) TNS (ns) Hold (ns)
 :doc:`r21_release_1_1`         evb_top  sign-off     +0.545   0        +0.057    0        0   284,382
 :doc:`r22_release_1_1_rerun`   evb_part sign-off     +0.145   0        +0.050    0        0   467,731
 :doc:`r22_release_1_1_rerun`   evb_top  sign-off     +0.545   0        +0.057    0        0   284,382
+:doc:`r23_top_tree`            evb_part sign-off     +0.145   0        +0.050    0        0   467,731
+:doc:`r23_top_tree`            evb_top  sign-off     +0.431   0        +0.061    0        0   281,816
 ============================== ======== ============ ======== ======== ========= ======== === ======================
 
 .. toctree::
@@ -74,3 +76,4 @@ Run                            Level    Stage        WNS (ns) TNS (ns) Hold (ns)
    r20_release_1_1_layouts
    r21_release_1_1
    r22_release_1_1_rerun
+   r23_top_tree
