@@ -2,9 +2,9 @@ Runs
 ====
 
 Each row is one run of the flow, named by its record, from a clean build
-folder unless the record says otherwise. Slack is at the slow corner with 5% OCV and the SDC's uncertainty,
-hold at the fast corner once the clock tree exists. Area is standard-cell
-area without fill. A dash means the stage was not reached.
+folder unless the record says otherwise. Slack is at the slow corner with
+5% OCV and the SDC's uncertainty, hold at the fast corner once the clock
+tree exists. Area is standard-cell area without fill. A dash means the stage was not reached.
 
 ============================== ======== ============ ======== ======== ========= ======== === ======================
 Run                            Level    Stage        WNS (ns) TNS (ns) Hold (ns) Overflow DRC Area (um2)
