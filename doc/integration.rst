@@ -74,7 +74,8 @@ Clock
 drives the top's registers and the clock pins of the four partitions, whose
 own trees were balanced into it. The insertion delay from the ``clk`` pin to
 the registers of both levels (SRAMs left out) was measured in the
-hand-off's flat timing of the release run r21 (release 1.1). Each register's
+hand-off's flat timing of run r23, whose top tree is balanced to the
+partitions. Each register's
 arrival is taken midway between the early and late arrival that the 5%
 derates split, and the table gives the earliest early and the latest late
 arrival.
@@ -82,17 +83,17 @@ arrival.
 ======== ============ ========== ========= =========
 Corner   Registers    Earliest   Mean      Latest
 ======== ============ ========== ========= =========
-slow     19,559       2.177 ns   2.425 ns  3.056 ns
-typ      19,559       1.344 ns   1.519 ns  1.869 ns
-fast     19,559       0.873 ns   0.998 ns  1.198 ns
+slow     19,559       2.042 ns   2.247 ns  2.556 ns
+typ      19,559       1.271 ns   1.416 ns  1.557 ns
+fast     19,559       0.825 ns   0.941 ns  1.035 ns
 ======== ============ ========== ========= =========
 
 The Liberty views model the tree with ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs on ``clk``. Port register skew across both
-levels is 0.535 ns at the slow corner and 0.167 ns at the fast one, against
-a 0.6 ns target. The fine clock gates of release 1.1 deepen the tree, and the
-top's registers end about 0.3 ns after the partitions' at the slow corner
-(mean 2.738 ns against 2.375 ns), which takes most of that skew.
+levels is 0.242 ns at the slow corner and 0.080 ns at the fast one, against
+a 0.6 ns target. The top's registers and the partitions' have the same mean
+arrival at the slow corner (2.276 ns and 2.242 ns), and most of the skew is
+the spread of the top's own registers.
 
 Port timing
 -----------

@@ -67,6 +67,14 @@ Open items of 1.1:
 * The items that 1.0 left open and 1.1 did not touch stay as the README
   lists them.
 
+After the release run, run r23 rebuilt the top's clock tree with the slow
+corner's views alone and a skew bound of 0.10 ns, so that the top's
+registers land at the partitions' mean arrival. The flat port-register skew
+fell to 0.169 ns slow and 0.156 ns fast, the top's input delay cells went,
+and its hold repair fell from 477 to 275 cells (13,202 routed cells in the
+top). The partition is unchanged. The release bars have not been run on
+these layouts.
+
 Rebuilding release 1.0
 ~~~~~~~~~~~~~~~~~~~~~~
 
