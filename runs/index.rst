@@ -77,3 +77,4 @@ Run                            Level    Stage        WNS (ns) TNS (ns) Hold (ns)
    r21_release_1_1
    r22_release_1_1_rerun
    r23_top_tree
+   r24_candidate_bench
