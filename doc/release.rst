@@ -60,7 +60,10 @@ Open items of 1.1:
   on them. That three of the survivors change no port after reset is
   reasoning, not proof: sign-off's proof, which starts from all zeros,
   finds a difference for two of them and stays undecided for the third. The
-  testbench is locked for this release.
+  testbench is locked for this release. A candidate testbench in
+  ``tb/next/`` catches the refill-order mutant, which can leave a link
+  unread with hits queued, and reaches 26 of 30 (run r24); the lock has not
+  been renewed with it.
 * The ECO stage has now changed a routed top (24 slew violations mended in
   r21), but it still does not recover a detailed route that stops on an
   unreachable pin.
