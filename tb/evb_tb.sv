@@ -2132,6 +2132,95 @@ module evb_tb;
     wait_cycles(120);
   endtask
 
+  // Queue reads in partition 0. Links 4, 0 and 3 sit under three different
+  // leaf nodes, and their runs leave in the merge order 4 4 0 0 3 3 4 4 ...,
+  // so each head buffer gives up two hits in turn and the refill often has to
+  // choose between a head buffer with two free entries and one with one. The
+  // partition reads one queued hit a cycle for the link with the most free
+  // entries, lower link on a tie, which leaves no link with queued hits behind
+  // an empty head buffer for long. Once gate releases the runs, every hit must
+  // leave in time order within DRAIN_CYCLES, a wide margin over the refill
+  // latency, which the interface does not fix. The stamps stay inside one
+  // window, opened by gate's own hit beforehand, so that no header or trailer
+  // holds the stream back. The other links of partition 0 hold older events
+  // and those of the other partitions newer ones. holder is empty on entry,
+  // and gate is left empty.
+  task automatic refill_pairs(input int holder, input int gate);
+    localparam int RUN_HITS = 36;
+    localparam int DRAIN_CYCLES = 160;
+    int order [3] = '{4, 0, 3};
+    int count [8];
+    int hit_link [RUN_HITS];
+    logic [63:0] hits [RUN_HITS];
+    logic [19:0] base;
+    longint t0;
+    longint released;
+    longint left;
+    longint last_left;
+    int longest;
+    int missing;
+    int n;
+
+    // partition 0 ahead of the other partitions, gate empty
+    base = last_stamp[0];
+    for (int m = 1; m < link_count; m++)
+      if (older(base, last_stamp[m]))
+        base = last_stamp[m];
+    base = ((base + 20'd8192) & ~20'hFFF) + 20'd1100;
+    for (int m = 0; m < link_count; m++)
+      if (m != holder)
+        queue_hit(m, fresh_hit(m, next_stamp(m, m == gate ? base - 20'd1000 : m < 8 ? base : base + 20'd5000), m != gate),
+                  cycle + 4 + m);
+    wait_cycles(60);
+    queue_hit(holder, fresh_hit(holder, next_stamp(holder, base + 20'd5000), 1'b1), cycle + 4);
+    wait_cycles(80);
+
+    // runs in pairs, then a newer event on every link of partition 0
+    t0 = cycle + 4;
+    for (int m = 0; m < 8; m++)
+      count[m] = 0;
+    longest = 0;
+    for (int k = 0; k < RUN_HITS; k++) begin
+      n = order[(k / 2) % 3];
+      hit_link[k] = n;
+      hits[k] = fresh_hit(n, next_stamp(n, base + 20'd100 + 20'(8 * k)), 1'b0);
+      queue_hit(n, hits[k], t0 + n + 36 * count[n]);
+      count[n]++;
+    end
+    for (int m = 0; m < 8; m++) begin
+      queue_hit(m, fresh_hit(m, next_stamp(m, base + 20'd4000), 1'b1), t0 + m + 36 * count[m]);
+      if (count[m] > longest)
+        longest = count[m];
+    end
+    wait_until(t0 + 36 * longest + 60);
+
+    // gate's event releases the runs
+    capture_time.delete();
+    capture_word.delete();
+    capture_on = 1'b1;
+    truth_start("refill pairs");
+    released = cycle + 4 + 27;
+    queue_hit(gate, fresh_hit(gate, next_stamp(gate, base + 20'd3000), 1'b1), cycle + 4);
+    wait_until(released + DRAIN_CYCLES);
+    capture_on = 1'b0;
+    truth_stop();
+    missing = 0;
+    last_left = -1;
+    for (int k = 0; k < RUN_HITS; k++) begin
+      left = captured_at(hit_link[k], hits[k]);
+      if (left < 0)
+        missing++;
+      else if (left > last_left)
+        last_left = left;
+    end
+    if (missing > 0)
+      bench_fail($sformatf("refill pairs: %0d of %0d hits of links 4, 0 and 3 had not left %0d cycles after link %0d released them; the partition must read one queued hit a cycle for the head buffer with the most free entries (Agusan-EVB interface, Queues and head buffers)",
+                           missing, RUN_HITS, DRAIN_CYCLES, gate));
+    else
+      $display("refill pairs: %0d hits of links 4, 0 and 3 left, the last %0d cycles after the release", RUN_HITS,
+               last_left - released);
+  endtask
+
   // Long runs of old hits from one partition, timeout events from the rest.
   // Every link but the holder holds a head; the partition fills behind it
   // while the holder is empty, and the holder's event lets the run through.
@@ -2212,6 +2301,7 @@ module evb_tb;
       if (order_alone[j] != order_shared[j])
         bench_fail($sformatf("queue write order: link 27's hit %0d left %0d cycles after the release with link 29 completing a hit in the same cycle, %0d without",
                              j, order_shared[j], order_alone[j]));
+    refill_pairs(28, 8);
     close_traffic();
     drain_output(100);
   endtask
@@ -2359,7 +2449,7 @@ module evb_tb;
       "config": begin watchdog = 24000; run_config(); end
       "wrap": begin watchdog = 12000; run_wrap(); end
       "overflow": begin watchdog = 30000; run_overflow(); end
-      "burst": begin watchdog = 9000; run_burst(); end
+      "burst": begin watchdog = 10000; run_burst(); end
       "reset": begin watchdog = 9000; run_reset(); end
       default: bench_fail($sformatf("unknown run %s", test));
     endcase
