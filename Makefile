@@ -9,6 +9,7 @@ LEVELS := evb_part evb_top
 
 include tools/tools.mk
 include tools/pnr.mk
+include tools/trace.mk
 include flow/flow.mk
 include flow/handoff.mk
 include flow/size.mk
