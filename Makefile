@@ -22,11 +22,14 @@ $(BUILD):
 	mkdir -p $(BUILD)
 
 # function checks on the RTL: lock, design description, testbench, coverage, mutants
+# Four cores: the partition's mutant check holds a proof (mutant 17) that
+# needs 11 to 15 s of its 20 s CPU limit, and more runs beside it stretch that.
+BENCH_JOBS ?= 4
 .PHONY: bench
 bench: | $(BUILD)
 	$(SIGNOFF) lock
-	$(SIGNOFF) run signoff/evb_top.toml --only lock,design,bench,coverage,mutants
-	$(SIGNOFF) run signoff/evb_part.toml --only lock,design,bench,coverage,mutants
+	$(SIGNOFF) run signoff/evb_top.toml --only lock,design,bench,coverage,mutants -j $(BENCH_JOBS)
+	$(SIGNOFF) run signoff/evb_part.toml --only lock,design,bench,coverage,mutants -j $(BENCH_JOBS)
 
 # constraints and taps before routing, on each level's placed DEF; the top
 # takes the placed partition's views

@@ -1,7 +1,10 @@
 include = "signoff/evb_part.limits.toml"
-# Every tool's time-out three times the default: the mutant check's proof of
-# mutant 17 (a wake term stuck at 1) needs about 10 s of a quiet machine and
-# ended undecided beside the other checks (mutants-only runs on 75ef044).
+# Every tool's time-out three times the default. It was raised for the mutant
+# check's proof of mutant 17 (a wake term stuck at 1, equivalent), which ended
+# undecided beside the other checks (mutants-only runs on 75ef044), but that
+# proof's CPU limit does not follow it: 20 s with patience 3 and with 5
+# (run r25). The proof takes 11 to 15 s of CPU on a quiet machine, so the
+# partition's runs are made with nothing else beside them.
 patience = 3
 design = "designs/evb_part.json"
 
