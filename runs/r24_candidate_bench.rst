@@ -196,6 +196,31 @@ Weaknesses
   20.
 * The lock check was left out of these runs by ``--only``, since the
   candidate differs from the locked bench.
-* The cycle model that found the round and the port traces that compare
-  the survivors with the design were one-off scripts. They are not part of
-  the repository, and no make target rebuilds their results.
+* The cycle model that found the round was a one-off script. It is not in
+  the repository, and nothing rebuilds its result; what it modelled is the
+  queues, refill, head buffers, merge tree and stream receiver of one
+  partition, and it was checked only by giving the simulator's pops on the
+  round's stimulus. The round itself stands in the bench, where sign-off
+  runs it.
+* The port traces of this record were one-off scripts too. Their
+  comparison is now in the repository as ``make mutant-trace``
+  (``verif/mutant_trace.py``), added after this run; see the addendum.
+
+Addendum: the port traces in the repository (run r25)
+-----------------------------------------------------
+
+``make mutant-trace`` runs each of the twelve runs of sign-off's mutant
+check with and without a mutant, on sign-off's own mutated netlist, and
+compares the output pins of the block and of all four partitions cycle by
+cycle. Run r25 gives, on the bench of release 1.1:
+
+* mutants 21, 22, 26 and 27: no pin differs in any run, with the bench's
+  random draws in sign-off's order and in the project simulator's order;
+* mutant 3: 296 of the ``burst`` run's 8,648 cycles differ, from cycle
+  8,352, in the run whose ``refill_pairs`` round catches it.
+
+On the bench of release 1.0, mutant 3 changes no pin in any run, in either
+draw order. The figure of 97 differing lines in ``burst`` given above came
+from the one-off script, whose bench and draw order were not recorded, and
+was not rebuilt. That the four survivors change no port after reset remains
+reasoning with traces, not proof.
