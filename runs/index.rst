@@ -49,6 +49,8 @@ Run                            Level    Stage        WNS (ns) TNS (ns) Hold (ns)
 :doc:`r22_release_1_1_rerun`   evb_top  sign-off     +0.545   0        +0.057    0        0   284,382
 :doc:`r23_top_tree`            evb_part sign-off     +0.145   0        +0.050    0        0   467,731
 :doc:`r23_top_tree`            evb_top  sign-off     +0.431   0        +0.061    0        0   281,816
+:doc:`r25_release_1_1`         evb_part sign-off     +0.145   0        +0.050    0        0   467,731
+:doc:`r25_release_1_1`         evb_top  sign-off     +0.431   0        +0.061    0        0   281,816
 ============================== ======== ============ ======== ======== ========= ======== === ======================
 
 .. toctree::
@@ -78,3 +80,4 @@ Run                            Level    Stage        WNS (ns) TNS (ns) Hold (ns)
    r22_release_1_1_rerun
    r23_top_tree
    r24_candidate_bench
+   r25_release_1_1
