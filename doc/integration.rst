@@ -74,8 +74,8 @@ Clock
 drives the top's registers and the clock pins of the four partitions, whose
 own trees were balanced into it. The insertion delay from the ``clk`` pin to
 the registers of both levels (SRAMs left out) was measured in the
-hand-off's flat timing of run r23, whose top tree is balanced to the
-partitions. Each register's
+hand-off's flat timing of the release run r25 (the same figures as r23,
+whose top tree is balanced to the partitions). Each register's
 arrival is taken midway between the early and late arrival that the 5%
 derates split, and the table gives the earliest early and the latest late
 arrival.
@@ -101,9 +101,9 @@ Port timing
 The block was closed to these limits at its pins. Every delay counts from
 the mean clock arrival at the block's registers, so a chip-level path sees
 the block's insertion delay on top of it. The hand-off SDC gives the same
-limits from the clock edge at ``clk``, with the top's mean arrival of 2.738
-ns (slow) added to the max delays and 1.072 ns (fast) to the min delays, or
-taken off for outputs.
+limits from the clock edge at ``clk``, with the top's mean arrival of 2.277
+ns (slow) added to the max delays and 0.923 ns (fast) to the min delays, or
+taken off for outputs (run r25).
 
 ============================================ ==== ============ ============
 Ports                                        Dir  Max (ns)     Min (ns)
@@ -177,9 +177,10 @@ core, from x = 7.20 to 3,013.44 um, so the ring reaches each end across the
 along the north core edge starts 18.3 um in from the west edge and is fed at
 its east end only). No bump, pad or chip strap over the block is needed.
 
-The static IR-drop figures assume exactly this connection: 0.41% in the top
-and 0.05% in the partition, 0.45% together against a budget of 3%, with the
-partitions fed from the top's grid at their TopMetal1 pins. The plan
+The static IR-drop figures assume exactly this connection: 0.31% in the top
+and 0.03% in the partition, 0.35% together (VSS) against a budget of 3%
+(``make check-ir``, run r25), with the partitions fed from the top's grid at
+their TopMetal1 pins. The plan
 (Supply connection) gives the derivation, and the sign-off configuration of
 the top lists the same points as its supply sources.
 
@@ -245,15 +246,13 @@ and ``evb_part/evb_part_CORNER.spef`` once for each copy:
 The written SDC sources nothing and names no register, so it also serves
 with the Liberty views. Its delays count from the mean arrival at the top's
 own registers. Flat timing counts from the mean over both levels, which is
-about 0.31 ns earlier at the slow corner. The top's route stage puts a delay
-cell in front of its own input registers for that difference.
+0.03 ns earlier at the slow corner (2.247 ns against 2.277 ns, run r25).
 
 Open items
 ----------
 
-Release 1.1 has no open item that changes these views. Its partition is
-``SIGNOFF OPEN`` on the mutant bar of the testbench, which changes nothing in
-the netlists or layouts. The slow and fast SPEF are the nominal extraction
+Release 1.1 has no open item that changes these views. Both levels are
+``SIGNOFF PASS`` in its release run r25. The slow and fast SPEF are the nominal extraction
 scaled on capacitance, and the top's release DRC leaves out the kit's extra
 rules, which the partition's own run checks. The release notes list the
 rest.

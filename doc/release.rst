@@ -6,89 +6,162 @@ Release 1.1
 
 Release 1.1 of Agusan-EVB takes cells and power out of release 1.0 and keeps
 its function, its outlines, its pins and the placement of the partitions.
-It was made from a clean checkout of commit f0db7bb with an empty build
-folder, by ``make signoff SIGNOFF_FLAGS="--record -j 8"``, ``signoff run
---release`` at both levels and ``make handoff``, in run r22
-(:doc:`../runs/r22_release_1_1_rerun`). Run r21 had built the same layouts
-with the same figures from commit 3d7d0b0, but lost its top release-bar
-result (:doc:`../runs/r21_release_1_1`).
+It is commit 0a9b0e6, made from a clean checkout with an empty build
+folder in run r25 (:doc:`../runs/r25_release_1_1`), one step after the
+other with nothing else on the machine: ``make signoff
+SIGNOFF_FLAGS="--record -j 4"``, ``signoff run --release -j 4`` on the
+partition, ``make handoff`` and ``signoff run --release -j 4`` on the top.
+Runs r21 and r22 built the same layouts but missed the partition's mutant
+bar with the testbench of 1.0 (25 of 30, where 26 are needed), and r23
+rebuilt the top's clock tree.
 
-What changed from 1.0:
+What changed from 1.0, and why
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * Fine clock gates are instantiated in the RTL, 131 in each partition and 41
   in the top, in front of every register group of four bits or more that
-  holds its value through an enable. Synthesis could infer none here,
-  because every flop's clear comes through the reset synchronizer's
-  test-mode bypass (plan, Clocks and clock gating, and run r18). The
-  synthesized netlists of 1.1 are proved equal to the RTL of 1.0 (``make
-  equiv-base-part``, ``equiv-base-top``), with ``scan_en`` held at 0 and
-  the edge that releases the reset taken as settled. The testbench is that of
-  1.0, unchanged.
+  holds its value through an enable, to cut the workload's power.
+  Synthesis could infer none here, because every flop's clear comes through
+  the reset synchronizer's test-mode bypass (plan, Clocks and clock gating,
+  and run r18). The synthesized netlists of 1.1 are proved equal to the RTL
+  of 1.0 (``make equiv-base-part``, ``equiv-base-top``), with ``scan_en``
+  held at 0 and the edge that releases the reset taken as settled.
 * The reset net gets its buffer tree after global placement instead of
   inside it, the scan enable's tree is held on global routes, and one tie
-  cell holds up to eight nearby SRAM pins (run r19).
-* The top's route stage puts a delay cell in front of top registers whose
-  input hold the flat timing of the whole block needs, a diode beside five
-  partition pins, and repairs antennas once more on the routed wires (run
-  r20).
+  cell holds up to eight nearby SRAM pins, to take out buffers and ties
+  (run r19).
+* The top's route stage puts a diode beside five partition pins and
+  repairs antennas once more on the routed wires (run r20).
+* The top's clock tree is built in a stage of its own with the slow
+  corner's views alone and a skew bound of 0.10 ns (run r23). With both
+  corners' views loaded, the tree builder had aimed the top's registers
+  0.16 ns behind the partitions' own registers at the slow corner, which
+  routing doubled; the flat port-register skew fell from 0.482 to 0.169 ns,
+  the top's 22 input delay cells went and its hold repair fell from 477 to
+  275 cells.
+* The testbench adds one check to 1.0's: a ``refill_pairs`` round in the
+  ``burst`` run, in which links 4, 0 and 3 of partition 0 queue 36 hits
+  that leave two at a time from each head buffer behind a hit of link 8,
+  and every hit must leave in time order within 160 cycles of the release.
+  It checks the interface's refill rule (Agusan-EVB interface, Queues and
+  head buffers: one queued hit a cycle for the head buffer with the most
+  free entries) and catches partition mutant 3, an inverted level compare
+  of the refill order that leaves a link unread with hits queued, on the
+  RTL of 1.1 and of 1.0 (run r24). The ``burst`` watchdog rose from 9,000
+  to 10,000 cycles for the longer run. The reference model and the
+  package are those of 1.0, and every check of 1.0's bench is kept.
+* ``make mutant-trace`` compares the output pins of the block and of every
+  partition, cycle by cycle in every bench run, with and without a
+  sign-off mutant (``verif/``).
 
-Figures of the two releases (r17 and r22):
+Figures
+~~~~~~~
 
 ============================================== ================== ==================
-Figure                                         Release 1.0        Release 1.1
+Figure (r17 and r25)                           Release 1.0        Release 1.1
 ============================================== ================== ==================
-routed cells, partition and top                26,298, 15,463     22,633, 13,415
-routed cells, block                            120,655            103,947
-standard-cell area, block (um2)                2,263,615          2,155,306
-workload power, standard cells (mW)            183.9              50.1
+sign-off verdict, whole runs                   PASS at both       PASS at both
+release bars                                   PASS at both       PASS at both
+routed cells, partition and top                26,298, 15,463     22,633, 13,202
+routed cells, block                            120,655            103,734
+workload power, standard cells (mW)            183.9              49.8
 idle power, and its share of the workload's    23.8 mW, 13.0%     7.2 mW, 14.4%
-worst setup, partition and top                 +0.419, +0.728 ns  +0.145, +0.545 ns
-worst hold, partition and top                  +0.047, +0.069 ns  +0.050, +0.057 ns
-flat setup and hold                            +0.445, +0.047 ns  +0.506, +0.050 ns
-port register skew, flat, slow and fast        0.164, 0.129 ns    0.482, 0.151 ns
-static IR drop, sum of both levels             0.473% (VSS)       0.349% (VSS)
-mutants caught, partition and top              26, 26 of 30       25, 27 of 30
-sign-off verdict                               PASS at both       OPEN at both
+worst setup, partition and top                 +0.419, +0.728 ns  +0.145, +0.431 ns
+worst hold, partition and top                  +0.047, +0.069 ns  +0.050, +0.061 ns
+flat setup and hold                            +0.445, +0.047 ns  +0.431, +0.050 ns
+port register skew, flat, slow and fast        0.164, 0.129 ns    0.169, 0.156 ns
+clock gate setup and hold                      not run            +0.524, +0.230 ns
+static IR drop, sum of both levels             0.473% (VSS)       0.346% (VSS)
+mutants caught, partition and top              26, 26 of 30       26, 27 of 30
+control mutants, partition and top             19, 19 of 20       19, 19 of 20
+coverage, lines and branches, partition        99.5%, 98.1%       99.5%, 97.9%
+coverage, lines and branches, top              99.8%, 99.2%       99.8%, 99.1%
 ============================================== ================== ==================
 
-Open items of 1.1:
+Surviving mutants and their answers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* The partition's mutant bar is missed by one: 25 of 30 caught in the
-  release run r22, where 26 are needed. Its whole run is therefore
-  ``SIGNOFF OPEN``, and the top's ``levels`` check, which follows it, is
-  open too. Both rows are in ``signoff/pending``, and the release bars fail
-  on them. That three of the survivors change no port after reset is
-  reasoning, not proof: sign-off's proof, which starts from all zeros,
-  finds a difference for two of them and stays undecided for the third. The
-  testbench is locked for this release. A candidate testbench in
-  ``tb/next/`` catches the refill-order mutant, which can leave a link
-  unread with hits queued, and reaches 26 of 30 (run r24); the lock has not
-  been renewed with it.
-* The ECO stage has now changed a routed top (24 slew violations mended in
-  r21), but it still does not recover a detailed route that stops on an
-  unreachable pin.
-* The items that 1.0 left open and 1.1 did not touch stay as the README
-  lists them.
+Partition (26 of 30 caught; mutant 17 proved equivalent by sign-off):
 
-After the release run, run r23 rebuilt the top's clock tree with the slow
-corner's views alone and a skew bound of 0.10 ns, so that the top's
-registers land at the partitions' mean arrival. The flat port-register skew
-fell to 0.169 ns slow and 0.156 ns fast, the top's input delay cells went,
-and its hold repair fell from 477 to 275 cells (13,202 routed cells in the
-top). The partition is unchanged. The release bars have not been run on
-these layouts.
+* 21, a drop counter's fine gate held open after reset: the counter takes
+  extra edges with no clear and no increment, and loads its own value.
+* 22, a link's wake term stuck at 0: the link's coarse gate opens every
+  cycle while the link is disabled, and in a cycle with every wake term low
+  each core register already keeps its value.
+* 26, a link's CRC register without its reset: the first word of every
+  group starts the CRC from 0 and writes the register, which is read only
+  at the group's later words.
+* 27, a merge node's closed flag that rises a cycle early while the node is
+  still valid: its parent reads it only together with the node's valid
+  flag, and the state is the same again a cycle later.
 
-Rebuilding release 1.0
-~~~~~~~~~~~~~~~~~~~~~~
+For all four, ``make mutant-trace`` shows no pin of the block or of a
+partition differing in any of the twelve bench runs, in both draw orders
+(r25). This is reasoning with traces, not proof: sign-off's proof, which
+starts from all zeros rather than from reset, finds a difference for 21
+and 22 and stays undecided for 26 and 27.
 
-Release 1.0 is commit 4801313. It rebuilds from a checkout of that commit
-with an empty build folder by ``make signoff`` and ``make handoff``, as in
-run r17, for example in a worktree of its own::
+Top (27 of 30 caught): survivors 5, 8 and 24 only add clock edges (a head
+buffer's wake inverted, the spine's wake with one term stuck at 1, a link's
+wake term that ignores the link's enable; run r12), and ``make
+mutant-trace`` shows no block pin differing for 5 and 8 (r25; the top's
+mutated netlist is flat, so the partitions' pins are not traced there).
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+* The ``refill_pairs`` round reaches the starving state through a hit order
+  tuned to this design's refill and merge timing, which the interface does
+  not fix. A design with other timing would pass the check, but the round
+  might not reach the state that exposes a wrong refill order there.
+* Its 160-cycle bound is a margin over this design's 58 cycles, since the
+  interface gives no refill latency.
+* Sign-off's proof of partition mutant 17 needs 11 to 15 s of its 20 s CPU
+  limit, which ``patience`` does not lengthen; on a loaded machine it is cut
+  off and the partition falls to 25 of 30, under the bar (r21, r23).
+* The bench's stimulus depends on the simulator's order of evaluating a
+  function's arguments (``random_hit``), and in the project simulator's
+  order the ``stall`` run fails the reference model's discarding-start
+  estimate, which misses a merge wait; a probe shows the design following
+  its rule (r25).
+* The flat port-register skew at the fast corner rose from 0.151 to
+  0.156 ns, since the top's tree is balanced at the slow corner; 0.6 ns is
+  allowed.
+* The idle ratio is 14.4% against 15%: a margin of 0.6 points, against 2.0
+  in 1.0.
+* The head buffer and merge node entries keep their hold multiplexers
+  behind a superset gate.
+* The top's DRC runs the kit's main rules only, and the release bars leave
+  out the extra rules and the density check.
+* The hand-off SPEF of the slow and fast corners are scaled from one
+  nominal extraction.
+* The ECO stage does not recover a detailed route that stops on an
+  unreachable pin (DRT-1231).
+* The cycle model that found the ``refill_pairs`` round is not in the
+  repository (r24).
+
+Rebuilding releases 1.0 and 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each release rebuilds from a checkout of its commit with an empty build
+folder, for example in a worktree of its own. Release 1.0 is commit
+4801313 (run r17)::
 
     git worktree add ../agusan-evb-1.0 4801313
     cd ../agusan-evb-1.0
     make signoff SIGNOFF_FLAGS=--record
     make handoff
+
+Release 1.1 is commit 0a9b0e6 (run r25)::
+
+    git worktree add ../agusan-evb-1.1 0a9b0e6
+    cd ../agusan-evb-1.1
+    make signoff SIGNOFF_FLAGS="--record -j 4"
+    signoff run signoff/evb_part.toml --release -j 4 --out build/signoff_release/evb_part
+    make handoff
+    signoff run signoff/evb_top.toml --release -j 4 --out build/signoff_release/evb_top
+
+Run these with nothing else on the machine, for mutant 17's proof.
 
 Release 1.0
 -----------
