@@ -19,9 +19,9 @@ Step                                           Exit      Time
 ============================================== ========= =======================
 ``make signoff`` (layouts, whole runs, every   0         4,291 s
 project check)
-partition release bars                         0   1,274 s
-``make handoff``                               0   201 s
-top release bars                               0   1,353 s
+partition release bars                         0         1,274 s
+``make handoff``                               0         201 s
+top release bars                               0         1,353 s
 ============================================== ========= =======================
 
 Sign-off
@@ -31,8 +31,6 @@ The whole runs::
 
     SIGNOFF PASS evb_part: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
     SIGNOFF PASS evb_top: 30 passed; not applicable: frozen, rebuilt, faults, record
-
-The release bars:
 
 The release bars::
 
@@ -109,12 +107,12 @@ partition
 mutants of 30 and control of 20, top    26, 19             27, 19             27, 19
 coverage lines and branches, partition  99.5%, 98.1%       99.5%, 97.9%       99.5%, 97.9%
 coverage lines and branches, top        99.8%, 99.2%       99.8%, 99.1%       99.8%, 99.1%
-sign-off power, partition and block     not compared       7.57, 46.1         7.57, 46.1
+sign-off power, partition and block     36.7, 169.8        7.57, 46.1         7.57, 46.1
 (mW)
 idle power, check-idle-power            13.0%              14.4% (7.19 of     14.4% (7.19 of
                                                            49.82 mW)          49.82 mW)
 static IR drop, sum (VSS)               0.473%             0.346%             0.346%
-utilization, routed and placed          not run            48.4%, 43.5%       48.4%, 43.5%
+utilization, routed and placed          50.8%, 46.8%       48.4%, 43.5%       48.4%, 43.5%
 routed cells, partition and top         26,298, 15,463     22,633, 13,202     22,633, 13,202
 scan chains, reset outputs              4/4, 18/18; 8/8    4/4, 18/18; 8/8    4/4, 18/18; 8/8
 floorplan items                         27, 28             27, 28             27, 28
@@ -124,10 +122,9 @@ DRC and LVS                             clean              clean              cl
 
 The figures of the layouts equal those of r23 (a build reused from r22),
 now from an empty build folder. ``runs/signoff.csv``, which ``--record``
-renewed, equals the committed file. Synthesis printed 17,304 cells at the
-partition where r18 printed 17,302, while sign-off counts 17,302
-synthesized cells (``synth_cells``) in both runs; the routed cell counts and
-areas are the same.
+renewed, equals the committed file. Synthesis's own note counts 17,304
+cells at the partition, as in r22 and r23, where sign-off counts 17,302
+(``synth_cells``); the routed cell counts and areas are the same.
 
 Project checks, excerpts of ``make signoff``::
 
