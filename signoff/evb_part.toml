@@ -3,8 +3,10 @@ include = "signoff/evb_part.limits.toml"
 # check's proof of mutant 17 (a wake term stuck at 1, equivalent), which ended
 # undecided beside the other checks (mutants-only runs on 75ef044), but that
 # proof's CPU limit does not follow it: 20 s with patience 3 and with 5
-# (run r25). The proof takes 11 to 15 s of CPU on a quiet machine, so the
-# partition's runs are made with nothing else beside them.
+# (run r25). The proof took 10.6 to 14.5 s of CPU in r25's passing runs and
+# more than 20 s in three runs on an otherwise idle machine, so the
+# partition's runs are made with nothing else beside them, and CI leaves this
+# check out (Makefile).
 patience = 3
 design = "designs/evb_part.json"
 
