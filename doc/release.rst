@@ -116,9 +116,11 @@ Known weaknesses
   might not reach the state that exposes a wrong refill order there.
 * Its 160-cycle bound is a margin over this design's 58 cycles, since the
   interface gives no refill latency.
-* Sign-off's proof of partition mutant 17 needs 11 to 15 s of its 20 s CPU
-  limit, which ``patience`` does not lengthen; on a loaded machine it is cut
-  off and the partition falls to 25 of 30, under the bar (r21, r23).
+* Sign-off's proof of partition mutant 17 took 10.6 to 14.5 s of its 20 s
+  CPU limit in r25's passing runs, and more than 20 s on a loaded machine
+  (r21, r23) and in three runs on an otherwise idle one (r25); ``patience``
+  does not lengthen it. The partition then falls to 25 of 30, under the
+  bar. ``make ci`` leaves the partition's mutant check out for that reason.
 * The bench's stimulus depends on the simulator's order of evaluating a
   function's arguments (``random_hit``), and in the project simulator's
   order the ``stall`` run fails the reference model's discarding-start
