@@ -26,8 +26,7 @@ $(BUILD):
 # sign-off's proof that mutant 17 changes no output took 10.6 to 14.5 s of
 # its fixed 20 s CPU limit on this machine and more than 20 s in three runs
 # in a row on an otherwise idle machine (run r25), and patience does not
-# lengthen
-# it. The partition's figure then falls from 26 to 25 of 30, under the bar,
+# lengthen it. The partition's figure then falls from 26 to 25 of 30, under the bar,
 # with no change in the design or the bench. make signoff and the release
 # runs keep the check; make bench-part-mutants runs it alone.
 BENCH_JOBS ?= 4
