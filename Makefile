@@ -28,8 +28,11 @@ $(BUILD):
 # in a row on an otherwise idle machine (run r25), and patience does not
 # lengthen it. The partition's figure then falls from 26 to 25 of 30, under the bar,
 # with no change in the design or the bench. make signoff and the release
-# runs keep the check; make bench-part-mutants runs it alone.
+# runs keep the check; make bench-part-mutants runs it alone, on one core,
+# where the proof ended in 14.34 s (run r25) while two and four cores cut it
+# off.
 BENCH_JOBS ?= 4
+PART_MUTANT_JOBS ?= 1
 .PHONY: bench bench-part-mutants
 bench: | $(BUILD)
 	$(SIGNOFF) lock
@@ -37,7 +40,7 @@ bench: | $(BUILD)
 	$(SIGNOFF) run signoff/evb_part.toml --only lock,design,bench,coverage -j $(BENCH_JOBS)
 
 bench-part-mutants: | $(BUILD)
-	$(SIGNOFF) run signoff/evb_part.toml --only mutants -j $(BENCH_JOBS) --out $(BUILD)/signoff/evb_part_mutants
+	$(SIGNOFF) run signoff/evb_part.toml --only mutants -j $(PART_MUTANT_JOBS) --out $(BUILD)/signoff/evb_part_mutants
 
 # constraints and taps before routing, on each level's placed DEF; the top
 # takes the placed partition's views

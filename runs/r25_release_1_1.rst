@@ -103,6 +103,12 @@ mutants only        2       1, 471 s       cut off; bounded step 0.37 s
 mutants only, copy  4       0, 304 s       proved in 14.46 s; bounded step 0.34 s
 with the bench's
 ``seconds`` at 16
+make target         4       2, 317 s       cut off; bounded step 0.34 s
+bench-part-mutants,
+on the CI clone of
+22516c7
+mutants only, same  1       0, 919 s       proved in 14.34 s; bounded step 0.34 s
+clone
 =================== ======= ============== ======================================
 
 The proof's first, bounded step took 0.22 and 0.31 s in the release runs
@@ -114,7 +120,20 @@ separate the two. The bench's ``seconds`` in the design description changed no l
 that copy's pass came with the host's speed. Since the proof's limit follows
 neither ``patience`` nor the load, ``make ci`` now leaves the partition's
 mutant check out (the top's stays, with 27 of 30 against 26), and ``make
-signoff``, the release runs and ``make bench-part-mutants`` keep it.
+signoff``, the release runs and ``make bench-part-mutants`` keep it. The
+last two rows came after that change: at four cores the target cut the
+proof off again, and at one core the proof ended in 14.34 s, so the target
+now runs on one core (``PART_MUTANT_JOBS``, 919 s). Taking the check back
+into CI at one core would add about 15 minutes to it; it stays out.
+
+``.ci/run`` on a clean clone of 22516c7 with an empty HOME then exited 0
+after 931 s (``make ci`` 925 s)::
+
+    PASS  mutants      2 of 2 items passed, 649 s
+    SIGNOFF PARTIAL evb_top (not signed off): 5 passed; not run: gatesim, ...
+    SIGNOFF PARTIAL evb_part (not signed off): 4 passed; not run: mutants, gatesim, ...
+    ci: make ci exit 0 after 925 s
+    ci: 1 passed, 0 failed
 
 Figures
 -------
@@ -278,5 +297,4 @@ Not run
 * The kit's extra DRC rules on the top and at the release bars, which
   sign-off leaves out above 10,000 cells, and the density check.
 * ``.ci/run`` ran after the release steps, on clean clones of main with an
-  empty HOME: see above for the run that failed on mutant 17, and the
-  README for the last.
+  empty HOME: once failing on mutant 17 and once passing, both above.
