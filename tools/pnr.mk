@@ -2,6 +2,8 @@
 
 PNR_THREADS ?= 4
 PNR = laypnr -threads $(PNR_THREADS) -no_splash -exit
+# The router's version without its name, for the layout checksums
+PNR_VERSION = $(shell laypnr -version 2>&1 | head -1 | sed 's/ *laypnr */ /')
 DEF_TOOL = QT_QPA_PLATFORM=offscreen openroad -threads $(PNR_THREADS) -no_splash -exit
 
 # The tree builder's own options: a skew bound, without which it spends
