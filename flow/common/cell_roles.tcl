@@ -79,7 +79,7 @@ set inserted_roles {
 set roles [concat [lmap unit $units {string cat "logic, " $unit}] {
   {flops, scan} {flops, plain} {clock gates} {clock tree} {synthesis buffers}
   {port buffers} {hold repair} {setup repair} {design-rule repair}
-  {SRAM output buffers} {tie cells} {antenna diodes}
+  {SRAM output buffers} {tie cells} {antenna diodes} {spares}
 }]
 
 # masters
@@ -219,6 +219,10 @@ proc assign_roles {stage} {
   set transparent {}
   foreach name [array names master] {
     set kind [dict get [master_facts $master($name)] kind]
+    if {[regexp {^spare_} $name]} {
+      set role($name) spares
+      continue
+    }
     set inserted ""
     foreach {pattern inserted_role} $::inserted_roles {
       if {[regexp $pattern $name]} {

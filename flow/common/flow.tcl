@@ -54,6 +54,10 @@ proc check_unconstrained_endpoints {} {
     if {![regexp {^\s+(\S+)$} $line -> name]} {
       continue
     }
+    # spare flops have their clock tied off
+    if {[string match "spare_*" $name]} {
+      continue
+    }
     set objects [expr {[string first / $name] >= 0 ? [get_pins -quiet $name] : [get_ports -quiet $name]}]
     if {![llength $objects] || [get_property [lindex $objects 0] slack_max] eq "INF"} {
       lappend loose $name

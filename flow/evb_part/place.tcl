@@ -20,6 +20,10 @@ save_stage $build_dir/place/4_global_place
 stitch_scan_chains
 save_stage $build_dir/place/5_scan_stitch
 
+# spare clusters
+insert_spares $spare_reach $spare_dense $sram_halo
+save_stage $build_dir/place/6_spares
+
 # repair and legalization
 estimate_parasitics -placement
 repair_design_with_scan_enable

@@ -2,6 +2,7 @@
 
 source flow/common/flow.tcl
 source flow/common/scan.tcl
+source flow/common/spares.tcl
 
 set design evb_part
 set build_dir [env_or BUILD_DIR build/evb_part]
@@ -83,3 +84,10 @@ set scan_enable_fanout 8
 # placement
 set place_density [env_or PLACE_DENSITY 0.60]
 set place_seed 1
+
+# spares
+# Every point that a cell can take lies within spare_reach of a cluster's
+# site, which leaves 15 um of the 150 um bound for the cluster's own extent.
+# Second clusters go beside the sites that serve the most cells.
+set spare_reach 135.0
+set spare_dense 8
