@@ -34,7 +34,8 @@ endef
 # $(1) level, $(2) stage, $(3) script, $(4) inputs besides the script and
 # the settings, $(5) environment, $(6) outputs
 define stage
-build/$(1)/$(2).inputs: $(3) flow/$(1)/setup.tcl flow/common/flow.tcl flow/common/scan.tcl $(4) FORCE
+build/$(1)/$(2).inputs: $(3) flow/$(1)/setup.tcl flow/common/flow.tcl flow/common/scan.tcl \
+  flow/common/spares.tcl flow/common/spare_sites.py $(4) FORCE
 	$$(checksums)
 $(6) &: build/$(1)/$(2).inputs
 	@echo "layout $(1) $(2)"
@@ -226,3 +227,31 @@ doc-picture: $(TOP)/final/evb_top.def $(PART)/final/evb_part.def flow/common/uni
 	  $(PART)/final/evb_part.def $(TOP)/final/evb_top.def -- $(PICTURE_LEFS)
 	$(PYTHON_EXE) flow/common/unit_picture.py evb_part doc/evb_part.png 1200 \
 	  $(PART)/final/evb_part.def -- $(PICTURE_LEFS)
+
+# Release checksums
+# The final DEF and GDS of both levels, with the router's version and thread
+# count and the GDS writer's version. layout-checksums writes the committed
+# file; layout-rebuild-check rebuilds the layouts and fails on any difference
+# from it, the first step of a metal-only fix on these layouts.
+LAYOUT_CHECKSUMS := flow/layout_checksums.txt
+LAYOUT_FILES := $(PART)/final/evb_part.def $(PART)/final/evb_part.gds \
+  $(TOP)/final/evb_top.def $(TOP)/final/evb_top.gds
+define layout_checksums
+{ echo "# Final layouts of both levels, written by make layout-checksums"; \
+  echo "# router $(PNR_VERSION), $(PNR_THREADS) threads"; \
+  echo "# GDS writer KLayout $$($(GDS_PYTHON) -c 'import klayout; print(klayout.__version__)')"; \
+  md5sum $(LAYOUT_FILES); } > $(1)
+endef
+
+.PHONY: layout-checksums layout-rebuild-check
+layout-checksums: layout-part layout-top
+	@$(call layout_checksums,$(LAYOUT_CHECKSUMS))
+	@cat $(LAYOUT_CHECKSUMS)
+
+layout-rebuild-check: layout-part layout-top
+	@$(call layout_checksums,$(BUILD)/layout_checksums.txt)
+	@if diff $(LAYOUT_CHECKSUMS) $(BUILD)/layout_checksums.txt; then \
+	  echo "PASS layouts equal to $(LAYOUT_CHECKSUMS)"; \
+	else \
+	  echo "FAIL layouts differ from $(LAYOUT_CHECKSUMS)"; exit 1; \
+	fi

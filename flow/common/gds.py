@@ -65,7 +65,10 @@ def main():
         if "$" in cell.name:
             cell.name = cell.name.replace("$", "_copy")
 
-    layout.write(args.out)
+    # No time stamps, so that the same layout gives the same bytes
+    saving = db.SaveLayoutOptions()
+    saving.gds2_write_timestamps = False
+    layout.write(args.out, saving)
     print(f"wrote {args.out}: top cell {top.name}, {len(args.gds)} layouts merged, "
           f"{copied} pin shapes copied to drawn metal")
 
