@@ -60,18 +60,24 @@ equiv-placed: place-part
 	$(MAKE) equiv-part EQ_NETLIST=$(BUILD)/evb_part/place/evb_part.v EQ_SCAN=1
 
 # every level from RTL to GDS, the sign-off command at each level, then the
-# project's own checks on the final netlists and layouts
+# project's own checks on the final netlists and layouts, each run even when
+# another fails
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run.
+# The partition's run holds the mutant check, whose proof of mutant 17 ended
+# within its CPU limit on one core and was cut off on two and four (run r25),
+# so it runs on one core whatever SIGNOFF_FLAGS gives.
 SIGNOFF_FLAGS ?=
+PART_SIGNOFF_JOBS ?= 1
 .PHONY: signoff
 signoff: | $(BUILD)
 	$(MAKE) layout-part layout-top
-	$(SIGNOFF) run signoff/evb_part.toml $(SIGNOFF_FLAGS)
+	$(MAKE) layout-rebuild-check
+	$(SIGNOFF) run signoff/evb_part.toml $(SIGNOFF_FLAGS) -j $(PART_SIGNOFF_JOBS)
 	$(SIGNOFF) run signoff/evb_top.toml $(SIGNOFF_FLAGS)
-	$(MAKE) check-scan SCAN_PART_NETLIST=$(BUILD)/evb_part/final/evb_part.v SCAN_TOP_NETLIST=$(BUILD)/evb_top/final/evb_top.v
-	$(MAKE) check-reset-x check-flat floorplan-check check-utilization
-	$(MAKE) check-idle-power check-ir size-report gate-timing
-	$(MAKE) equiv-base-part equiv-base-top
+	$(MAKE) -k spare-report check-scan check-reset-x check-flat floorplan-check check-utilization \
+	  check-idle-power check-ir size-report gate-timing equiv-base-part equiv-base-top \
+	  SCAN_PART_NETLIST=$(BUILD)/evb_part/final/evb_part.v SCAN_TOP_NETLIST=$(BUILD)/evb_top/final/evb_top.v \
+	  SPARE_LIST_evb_part=$(BUILD)/checks/spares/evb_part.tsv SPARE_LIST_evb_top=$(BUILD)/checks/spares/evb_top.tsv
 
 # what CI runs on every landing
 .PHONY: ci

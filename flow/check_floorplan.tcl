@@ -362,7 +362,43 @@ foreach in_port $scan_in_ports out_port $scan_out_ports {
   verdict [expr {$tail ne "" && ![synchronizer_first_stage $tail]}] scan/tail/$in_port \
     "ends on [expr {$tail eq {} ? {nothing} : [$tail getName]}]"
 }
-set flops [scan_flops]
+# Spare flops stay out of the chains. Exactly the flops that the placement
+# stage recorded as spares are exempt, and they must all be found.
+set spare_list [env_or SPARES build/$level/place/spares.tsv]
+set listed {}
+if {[file exists $spare_list]} {
+  set in [open $spare_list]
+  gets $in
+  while {[gets $in line] >= 0} {
+    lassign [split $line \t] name cell
+    dict set listed $name $cell
+  }
+  close $in
+}
+set flops {}
+set spare_flops 0
+set listed_flops 0
+dict for {name cell} $listed {
+  set master [[ord::get_db] findMaster $cell]
+  if {$master ne "NULL" && [$master findMTerm $scan_data_pin] ne "NULL"} {
+    incr listed_flops
+  }
+}
+foreach flop [scan_flops] {
+  if {[dict exists $listed [$flop getName]]} {
+    incr spare_flops
+  } else {
+    lappend flops $flop
+  }
+}
+set unchained_spares 0
+dict for {name count} $chained {
+  if {[dict exists $listed $name]} {
+    incr unchained_spares
+  }
+}
+verdict [expr {[file exists $spare_list] && $spare_flops == $listed_flops && $unchained_spares == 0}] scan/spares \
+  "$spare_flops of $listed_flops listed spare flops found and exempt ([dict size $listed] spares in $spare_list), $unchained_spares in chains"
 set first_stages {}
 foreach flop $flops {
   if {[synchronizer_first_stage $flop]} {

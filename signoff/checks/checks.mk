@@ -17,9 +17,11 @@ SRAM_MODELS := $(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_
 
 # scan shift
 # The placed netlists are the first with stitched chains. Point these at the
-# routed netlists once they exist.
+# routed netlists once they exist, and the spare lists at spare-report's.
 SCAN_PART_NETLIST ?= build/evb_part/place/evb_part.v
 SCAN_TOP_NETLIST ?= build/evb_top/place/evb_top.v
+SPARE_LIST_evb_part ?= build/evb_part/place/spares.tsv
+SPARE_LIST_evb_top ?= build/evb_top/place/spares.tsv
 
 # $(1) run folder, $(2) top module, $(3) netlists
 define scan_shift
@@ -28,6 +30,7 @@ echo "scan shift of $(2): $(3)"; \
 if ls $(3) > /dev/null; then \
   python3 signoff/checks/scan_chains.py --top $(2) $(addprefix --netlist ,$(3)) \
     $(addprefix --cells ,$(CELL_MODELS) $(SRAM_MODEL)) --setup $$run/scan_setup.sv \
+    $(foreach level,$(LEVELS),--spares $(level)=$(SPARE_LIST_$(level))) \
     > $$run/chains.txt 2>&1 || status=1; \
   cat $$run/chains.txt; \
   printf '%s\n' $$run/scan_setup.sv $(3) $(CELL_MODELS) $(SRAM_MODELS) \
@@ -87,3 +90,56 @@ check-reset-x:
 	  $(call reset_x,reset_x_part_netlist,$(filter-out %/evb_part.sv,$(RESET_X_RTL)) $(RESET_X_PART_NETLIST)), \
 	  echo "reset in four states, reset_x_part_netlist: not run, no netlist named";) \
 	exit $$status
+
+# spares
+# Each level's spares against the placement's record, on the final DEF.
+# spare-report-bad runs the report on a copy of the partition's DEF with one
+# cluster deleted and one spare wired in, and passes only if the report fails.
+SPARE_BOUND := 150
+SPARE_KINDS := sg13g2_inv_2 sg13g2_buf_2 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_a21oi_1 \
+  sg13g2_o21ai_1 sg13g2_xnor2_1 sg13g2_mux2_1 sg13g2_sdfrbpq_1 sg13g2_dlygate4sd3_1 sg13g2_antennanp
+SPARE_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
+SPARE_DIR := $(CHECKS_DIR)/spares
+
+# $(1) level, $(2) DEF, $(3) list to write, $(4) log
+define spare_report
+python3 signoff/checks/spare_report.py --level $(1) --record build/$(1)/place/spares.tsv \
+  --def $(2) $(addprefix --lef ,$(SPARE_LEFS)) --netlist build/$(1)/synth/$(1).v \
+  --bound $(SPARE_BOUND) --kinds "$(SPARE_KINDS)" --list $(3) > $(4) 2>&1; code=$$?; \
+grep -E '^(spares of|spare area|largest|synthesized|PASS|FAIL)' $(4) \
+  || { tail -5 $(4); echo "FAIL no result in $(4)"; code=1; };
+endef
+
+.PHONY: spare-report spare-report-bad
+spare-report:
+	@mkdir -p $(SPARE_DIR); status=0; \
+	for level in $(LEVELS); do \
+	  $(call spare_report,$$level,build/$$level/final/$$level.def,$(SPARE_DIR)/$$level.tsv,$(SPARE_DIR)/$$level.log) \
+	  [ $$code = 0 ] || status=1; \
+	done; \
+	exit $$status
+
+spare-report-bad:
+	@mkdir -p $(SPARE_DIR)/bad; \
+	python3 signoff/checks/spare_damage.py --def build/evb_part/final/evb_part.def \
+	  --record build/evb_part/place/spares.tsv --out $(SPARE_DIR)/bad/evb_part.def; \
+	$(call spare_report,evb_part,$(SPARE_DIR)/bad/evb_part.def,$(SPARE_DIR)/bad/evb_part.tsv,$(SPARE_DIR)/bad/evb_part.log) \
+	if [ $$code = 1 ]; then echo "PASS the damaged layout fails the spare report"; \
+	else echo "FAIL the damaged layout gave exit code $$code"; exit 1; fi
+
+# Both scan checks on the placed partition with one spare flop left out of
+# the spare list: each must fail.
+.PHONY: scan-spares-bad
+scan-spares-bad:
+	@mkdir -p $(SPARE_DIR)/bad; status=0; \
+	awk '!done && /sg13g2_sdfrbpq/ {done = 1; print "left out: " $$1 > "/dev/stderr"; next} 1' \
+	  build/evb_part/place/spares.tsv > $(SPARE_DIR)/bad/spares_short.tsv; \
+	LEVEL=evb_part DEF=build/evb_part/place/evb_part.def SPARES=$(SPARE_DIR)/bad/spares_short.tsv \
+	  $(DEF_TOOL) flow/check_floorplan.tcl > $(SPARE_DIR)/bad/floorplan_check.log 2>&1 && status=1; \
+	grep -E '^FAIL|passed, .* failed' $(SPARE_DIR)/bad/floorplan_check.log; \
+	python3 signoff/checks/scan_chains.py --top evb_part --netlist build/evb_part/place/evb_part.v \
+	  $(addprefix --cells ,$(CELL_MODELS) $(SRAM_MODEL)) --setup $(SPARE_DIR)/bad/scan_setup.sv \
+	  --spares evb_part=$(SPARE_DIR)/bad/spares_short.tsv > $(SPARE_DIR)/bad/scan_chains.txt 2>&1 && status=1; \
+	grep -E '^FAIL' $(SPARE_DIR)/bad/scan_chains.txt; \
+	if [ $$status = 0 ]; then echo "PASS both scan checks fail on the short spare list"; \
+	else echo "FAIL a scan check passed on the short spare list"; exit 1; fi

@@ -12,6 +12,7 @@ CLOCK_GATE = re.compile(r"^sg13g2_slgcp")
 SCAN_DATA = "SCD"
 SCAN_ENABLE = "SCE"
 FLOP_OUTPUTS = (("Q", False), ("Q_N", True))
+FLOP_CELL = re.compile(r"^sg13g2_sdf")
 IDENTIFIER = re.compile(r"^(\\\S+|[A-Za-z_][\w$]*)$")
 KEYWORDS = {"input", "output", "inout", "wire", "reg", "assign", "parameter", "localparam",
             "integer", "genvar", "defparam", "supply0", "supply1", "tri", "logic"}
@@ -407,12 +408,16 @@ class Tracer:
                 return flops, parity, None, path, f"{name} {end} drives nothing"
 
 
-def enable_faults(netlist, module_name):
+def enable_faults(netlist, module_name, spares):
     """Scan flops, clock gates and blocks whose scan enable is not the scan_en port."""
     view = netlist.view(module_name)
     faults = []
     counts = defaultdict(int)
     for cell, name, pins in view.module.instances:
+        if name in spares:
+            if SCAN_DATA in pins:
+                counts["spare flop"] += 1
+            continue
         if cell in netlist.modules:
             pin, kind = "scan_en", "block"
         elif SCAN_DATA in pins:
@@ -490,7 +495,19 @@ def main():
     parser.add_argument("--netlist", action="append", required=True)
     parser.add_argument("--cells", action="append", required=True)
     parser.add_argument("--setup", required=True, help="SystemVerilog file to write")
+    parser.add_argument("--spares", action="append", default=[], metavar="MODULE=LIST",
+                        help="spare list of a module, whose flops stay out of the chains")
     args = parser.parse_args()
+
+    # spare flops, by module
+    spares = {}
+    spare_flops = {}
+    for item in args.spares:
+        module, path = item.split("=", 1)
+        with open(path) as handle:
+            rows = [line.rstrip("\n").split("\t") for line in handle][1:]
+        spares[module] = {row[0] for row in rows}
+        spare_flops[module] = sum(1 for row in rows if FLOP_CELL.match(row[1]))
 
     modules = {}
     for path in args.netlist:
@@ -538,8 +555,11 @@ def main():
                          if cell in modules}
     lines.append("")
     for name in sorted(used):
-        counts, enable = enable_faults(netlist, name)
+        counts, enable = enable_faults(netlist, name, spares.get(name, set()))
         faults += enable
+        if counts.get("spare flop", 0) != spare_flops.get(name, 0):
+            faults.append(f"{name}: {counts.get('spare flop', 0)} spare flops found, "
+                          f"{spare_flops.get(name, 0)} listed")
         listed = ", ".join(f"{count} {kind}s" for kind, count in sorted(counts.items()))
         lines.append(f"{name}: scan enable checked on {listed}, {len(enable)} not on scan_en")
     lines.append("")
