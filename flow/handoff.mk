@@ -13,10 +13,11 @@ HANDOFF_SESSIONS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_C
 HANDOFF_SDC := $(foreach level,evb_part evb_top,$(foreach mode,$(HANDOFF_MODES),$(level)_$(mode)))
 
 HANDOFF_PART := $(addprefix $(HANDOFF)/evb_part/,evb_part.gds evb_part.v evb_part.lef \
-  $(foreach corner,slow typ fast,evb_part_$(corner).lib) $(foreach corner,$(HANDOFF_CORNERS),evb_part_$(corner).spef))
+  $(foreach corner,slow typ fast,evb_part_$(corner).lib) $(foreach corner,$(HANDOFF_CORNERS),evb_part_$(corner).spef) \
+  spares.tsv)
 HANDOFF_TOP := $(addprefix $(HANDOFF)/evb_top/,evb_top.gds evb_top.v evb_top.lef \
   $(foreach corner,slow typ fast,evb_top_$(corner).lib) $(foreach corner,$(HANDOFF_CORNERS),evb_top_$(corner).spef) \
-  pin_map.tsv scan_chains.txt)
+  pin_map.tsv scan_chains.txt spares.tsv)
 HANDOFF_FLAT := $(addprefix $(HANDOFF)/flat/,evb_top_flat.v summary.txt \
   $(foreach session,$(HANDOFF_SESSIONS),timing_$(session).rpt paths_$(session).rpt))
 HANDOFF_CONSTRAINTS := $(foreach name,$(HANDOFF_SDC),$(HANDOFF)/constraints/$(name).sdc) \
@@ -47,6 +48,7 @@ $(foreach level,evb_part evb_top,\
     $(eval $(call handoff_copy,$(HANDOFF)/$(level)/$(name),build/$(level)/views/$(name)))))
 $(foreach name,$(HANDOFF_SDC) evb_part_ports evb_top_ports,\
   $(eval $(call handoff_copy,$(HANDOFF)/constraints/source/$(name).sdc,constraints/$(name).sdc)))
+$(foreach level,evb_part evb_top,$(eval $(call handoff_copy,$(HANDOFF)/$(level)/spares.tsv,build/checks/spares/$(level).tsv)))
 $(foreach name,integration budgets,$(eval $(call handoff_copy,$(HANDOFF)/doc/$(name).rst,doc/$(name).rst)))
 
 # flat timing
@@ -151,9 +153,11 @@ $(HANDOFF)/doc/pin_map.rst: doc/pin_map.rst $(HANDOFF_RUN)/pin_map.rst
 pin-map: $(HANDOFF_RUN)/pin_map.rst
 	cp $< doc/pin_map.rst
 
-$(HANDOFF)/evb_top/scan_chains.txt: $(HANDOFF)/evb_top/evb_top.v $(HANDOFF)/evb_part/evb_part.v signoff/checks/scan_chains.py
+$(HANDOFF)/evb_top/scan_chains.txt: $(HANDOFF)/evb_top/evb_top.v $(HANDOFF)/evb_part/evb_part.v signoff/checks/scan_chains.py \
+  $(HANDOFF)/evb_top/spares.tsv $(HANDOFF)/evb_part/spares.tsv
 	@mkdir -p $(HANDOFF_RUN)/scan
 	@$(HANDOFF_PYTHON) signoff/checks/scan_chains.py --top evb_top $(addprefix --netlist ,$(filter %.v,$^)) \
-	  $(addprefix --cells ,$(CELL_MODELS) $(SRAM_MODEL)) --setup $(HANDOFF_RUN)/scan/scan_setup.sv > $@.new \
+	  $(addprefix --cells ,$(CELL_MODELS) $(SRAM_MODEL)) --setup $(HANDOFF_RUN)/scan/scan_setup.sv \
+	  --spares evb_top=$(HANDOFF)/evb_top/spares.tsv --spares evb_part=$(HANDOFF)/evb_part/spares.tsv > $@.new \
 	  || { cat $@.new; rm -f $@.new; exit 1; }
 	@mv $@.new $@

@@ -47,6 +47,11 @@ def catalog(corners, modes):
                 f"rcx_patterns.rules) with C_UNIT scaled by {SCALES[corner]}; {where}",
                 f"make handoff, flat timing session func_{corner} (signoff/checks/flat_timing.tcl, "
                 f"log build/handoff_run/flat/func_{corner}/sta.log)")
+    for level in ("evb_part", "evb_top"):
+        add(f"{level}/spares.tsv", f"spare cells of {level}: instance, cell, cluster and placed location in um, "
+            "for metal-only fixes",
+            f"make spare-report, signoff/checks/spare_report.py on build/{level}/final/{level}.def "
+            f"(log build/checks/spares/{level}.log)")
     add("evb_top/pin_map.tsv", "every signal pin of evb_top with edge, layer and position in um",
         "make handoff, flow/common/pin_map.py on build/evb_top/final/evb_top.def")
     add("evb_top/scan_chains.txt", "the 18 scan chains traced through the routed netlists, with their lengths",

@@ -12,6 +12,7 @@ defs, lefs = sys.argv[4:split], sys.argv[split + 1:]
 
 # unit colours, first match wins; unnamed logic and repair buffers stay grey
 units = [
+    ("spare cells", r"^spare_", 0x00b7eb),
     ("SRAM", r"^RM_IHPSG13", 0x2b3a55),
     ("link front ends", r"^g_link", 0xd95f02),
     ("head buffers", r"^g_head", 0x1b9e77),
@@ -87,7 +88,8 @@ def unit_of(name, master):
 
 def draw(parts, trans):
     for name, master, x, y, orient in parts:
-        if skip.search(master) or skip.search(name) or master not in sizes:
+        spare = name.startswith("spare_")
+        if (not spare and (skip.search(master) or skip.search(name))) or master not in sizes:
             continue
         w, h = sizes[master]
         box = trans * placement(orient, x, y, w, h) * db.DBox(0, 0, w, h)
