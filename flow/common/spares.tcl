@@ -191,7 +191,9 @@ proc insert_spares {reach dense halo {cover {}} {keep_out {}}} {
     # ties
     set index 0
     foreach tie $drivers {
-      set net [odb::dbNet_create $block ${::spare_prefix}${cluster}_tie_$index]
+      # The net's name differs from the tie's: SPEF gives nets and
+      # instances one name map, and a shared name left the net unannotated.
+      set net [odb::dbNet_create $block ${::spare_prefix}${cluster}_low_$index]
       [$tie findITerm L_LO] connect $net
       foreach iterm [lrange $loads [expr {$index * $::spare_tie_fanout}] [expr {($index + 1) * $::spare_tie_fanout - 1}]] {
         $iterm connect $net

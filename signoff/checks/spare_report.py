@@ -106,7 +106,7 @@ def main():
     connected = []
     for name, (cell, cluster) in record.items():
         for pin, net in pins.get(name, []):
-            tie_net = net.startswith(f"{args.prefix}{cluster}_tie_")
+            tie_net = net.startswith(f"{args.prefix}{cluster}_low_")
             members = nets.get(net, [])
             foreign = [inst for inst, _ in members if inst != "PIN" and record.get(inst, (None, None))[1] != cluster]
             if not tie_net or foreign:
