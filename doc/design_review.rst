@@ -188,3 +188,76 @@ S5 from a second reading of the revised plan against the requirements.
 
 A later change of the architecture gets the same review, and its findings
 are added to this table.
+
+Release 1.2 plan review
+-----------------------
+
+The plan for spare cells (release 1.2) was read in the same way, hunting
+failures at limits, on errors, at mode changes and against the budgets. Its
+five findings are numbered S1 to S5 within this table. :doc:`plan` (Spare
+cells) holds the fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix in the plan
+     - Covered by
+   * - S1
+     - A spare flop outside every chain is in the placed DEF. The floorplan
+       check's scan coverage fails unless every flop with a scan data pin is
+       chained, its swap item fails on a plain flop with a scan twin, and
+       ``check-scan`` fails a scan flop whose enable is not on ``scan_en``.
+     - high
+     - The spares are scan flops, so the swap item holds. Both scan checks
+       exempt exactly the flops that the spare list names and fail if the
+       counts differ. A used spare flop joins the shortest chain, which
+       keeps the lengths within one flop.
+     - ``make floorplan-check`` and ``make check-scan`` on the 1.2
+       layouts; ``make scan-spares-bad`` (one spare flop left out of the
+       list: both fail); run r26
+   * - S2
+     - ``make signoff`` and the release bars at four cores, as in r25. The
+       partition reaches 26 of 30 only when mutant 17 is proved within its
+       fixed 20 s CPU limit, which four of six runs after r25 at two or four
+       cores missed. Cut off, the partition catches 25 and fails.
+     - high
+     - The partition's runs that hold the mutant check run on one core
+       (``PART_SIGNOFF_JOBS``). Every run is recorded, and a cut-off proof
+       is never counted and blocks the release on that figure.
+     - the release record's mutant lines with the proof's time; run r26
+   * - S3
+     - Two builds from empty folders differ because the GDS writer puts the
+       time into the headers. The next fix's ``[frozen]`` start is rebuilt
+       in its own checkout, so a layout that drifts with a tool update
+       passes ``base_layers`` while the fix would need new base masks.
+     - high
+     - GDS without time stamps. The release's DEF and GDS checksums are
+       committed with the router's version and thread count, and ``make
+       layout-rebuild-check`` rebuilds the layouts and fails on any
+       difference. It is the first step of every metal-only fix.
+     - two builds from empty folders with equal checksums, and the check
+       failing on a build with one setting changed; run r26
+   * - S4
+     - A fix puts a spare flop on a short path or routes a long new net
+       into a spare gate. ``base_layers`` keeps the same cells in the same
+       places, so no delay cell or diode can be added, and hold slack is
+       +0.050 and +0.061 ns.
+     - medium
+     - Every cluster holds a delay cell and two antenna diodes. A fix mends
+       hold and antennas only with them.
+     - ``make spare-report`` lists both kinds in every cluster; run r26
+   * - S5
+     - Spares instantiated in the RTL so that synthesis keeps them. The RTL
+       is frozen, sign-off draws mutants from it, a mutant inside a spare
+       with an open output can never be caught, and the scan swap would take
+       the spare flops.
+     - high
+     - The layout flow makes the spares after global placement, with
+       inputs tied, gates kept and flops left free for the tree builder.
+       RTL and synthesized netlists stay those of 1.1.
+     - ``make spare-report`` finds no spare in the synthesized netlists, and
+       ``equiv-base-part`` and ``equiv-base-top`` pass; run r26

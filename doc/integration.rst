@@ -165,7 +165,7 @@ Chains                Level       Flops
 
 No chain inverts. The longest chain takes 1,330 shift cycles, 53.2 us at 25
 MHz. The ``scan_out`` ports are tied low in the RTL and only carry the
-chains in the netlists.
+chains in the netlists. The spare flops (Spare cells) are in no chain.
 
 Supply connection
 -----------------
@@ -204,6 +204,29 @@ every ``A_BIST_*`` and ``B_BIST_*`` input   0 (``*_BIST_EN`` low)
 
 SRAM contents are not reset. No slot is read before it has been written.
 
+Spare cells
+-----------
+
+From release 1.2 both levels carry clusters of spare cells for metal-only
+fixes: an inverter, a buffer, NAND2, NOR2, AOI21, OAI21, XNOR2, MUX2, a scan
+flop of the design's style, a delay cell and two antenna diodes, with their
+inputs on the cluster's own tie cells and their outputs open. The flops have
+their clock tied off, so they cost leakage only. ``evb_part/spares.tsv`` and
+``evb_top/spares.tsv`` list every spare with its cluster and location in the
+level's own coordinates. Every standard cell of the partition, and every
+cell of the top outside the strips along the west and east die edges, lies
+within 150 um of a complete cluster.
+
+A fix starts with ``make layout-rebuild-check`` on the release commit, which
+rebuilds the layouts and fails unless they equal the released ones byte for
+byte. It then rewires the nearest cluster's cells on the signal layers and
+vias only, takes a spare flop's clock from the nearest leaf buffer, mends
+hold with the cluster's delay cell and antennas with its diodes, and is
+judged by sign-off's frozen check against the rebuilt database, with the
+base layers kept. The plan's section on spare cells gives the steps. A
+chip-level fix in the partition changes all four copies, which share one
+layout.
+
 Hand-off files
 --------------
 
@@ -218,8 +241,9 @@ Folder            Contents
 ================= ===============================================================
 ``evb_top/``      GDS with the partitions merged in, abstract, Liberty at slow,
                   typ and fast, routed netlist, SPEF per corner, pin table, scan
-                  chains
-``evb_part/``     GDS, abstract, Liberty and SPEF per corner, routed netlist
+                  chains, spare list
+``evb_part/``     GDS, abstract, Liberty and SPEF per corner, routed netlist,
+                  spare list
 ``flat/``         ``evb_top_flat.v`` (``evb_part`` defined once, instantiated
                   four times), flat timing reports of each mode and corner
 ``constraints/``  SDC of each level for ``func`` and ``shift`` written from the

@@ -1060,6 +1060,179 @@ the full length of every strap, as before, its share was 0.074% (r13). Both
 levels stay well within their halves of the budget, so the strap ends are
 enough and the chip needs no connection over the block.
 
+Spare cells
+-----------
+
+Release 1.2 adds spare cells to both levels, so that a logic fix after the
+base masks are made needs new metal and via masks only. The spares are made
+by the layout flow after global placement, not by the RTL, so the RTL, the
+synthesized netlists, the mutant draw and both equivalences with release 1.0
+stay those of release 1.1.
+
+Mix
+~~~
+
+Every cluster holds the same fifteen cells, chosen from the logic that late
+fixes in this design touch: the compare and select of the merge nodes
+(XNOR, AOI, OAI, MUX2), the counters and flags of the link front ends and
+the status unit (NAND, NOR, flops), and the configuration decoder (NAND,
+NOR, inverters).
+
+======================== ===== ============================================
+Cell                     Count Use
+======================== ===== ============================================
+``sg13g2_inv_2``         1     inversion, or a small buffer for a new net
+``sg13g2_buf_2``         1     a buffer for a rerouted or longer net
+``sg13g2_nand2_1``       1     gating and decode
+``sg13g2_nor2_1``        1     gating and decode
+``sg13g2_a21oi_1``       1     and-or select, as in the merge nodes
+``sg13g2_o21ai_1``       1     or-and select, the design's most used gate
+``sg13g2_xnor2_1``       1     compare and parity (an XOR with the inverter)
+``sg13g2_mux2_1``        1     select
+``sg13g2_sdfrbpq_1``     1     a flop of the design's style: asynchronous
+                               low reset, scan mux, so that it can join a
+                               chain
+``sg13g2_dlygate4sd3_1`` 1     hold repair of a changed path
+``sg13g2_antennanp``     2     antenna repair of a rerouted long net
+``sg13g2_tielo``         3     ties the 23 inputs, eight at most each
+======================== ===== ============================================
+
+The gates have the drive of the logic around them (most of it is ``_1``),
+and the inverter and buffer one step more, since a fix often adds a longer
+wire. A metal-only fix can add no cell, so the delay cell and the diodes
+are the only way it can mend a hold miss (slack is +0.050 ns in the
+partition and +0.061 ns in the top) or an antenna rule broken by a new long
+net. The delay cell is the slowest of the kit's three. A cluster is 194.1
+um2 and is placed in three rows of about 17 um.
+
+Amount and spread
+~~~~~~~~~~~~~~~~~
+
+The flow places clusters so that every point a standard cell can take lies
+within 135 um of a cluster's site, which leaves 15 um of the 150 um bound
+for the cluster's own extent. The sites start on a square lattice of pitch
+135 x 1.41 = 191 um, whose tile corners are the points farthest from a
+site. Each lattice point moves to the nearest spot where a whole cluster
+fits on rows, sites that others make redundant are dropped, and sites are
+added where points are still out of reach. Second clusters go next to the
+sites that serve the most cells after global placement. In the partition
+there are eight: five in the middle third, where global placement packs the
+partition registers, queues and refill between the two placement regions,
+and three among the head buffers and the merge tree. The top has one, in
+the spine.
+
+In the partition the covered area is the whole core outside the SRAMs and
+their halos. In the top it is the spine and the south channel between the
+partition columns, plus every cell that global placement put elsewhere and
+that a cluster can reach. The north channel is left out, since the clock
+tree stage keeps cells out of it. The strips between the die edge and the
+partitions' halos along the west and east edges are 13 um wide, narrower
+than the spare flop (16.8 um), so no cluster fits there. They hold the link
+ports' input buffers and a few repair buffers, which stay beyond the bound.
+
+Each cluster's cells are locked when they are placed. The legalizer, the
+partition's incremental placement after its regions are removed, the tree
+and every repair then move the logic around them, so a cluster stays
+within its three rows.
+
+Tie-off and clock
+~~~~~~~~~~~~~~~~~
+
+Every input is tied low by the cluster's own tie cells, the flop's clock,
+reset, data, scan data and scan enable included, and every output is left
+open. The flops hold their reset and take no clock. A flop on the tree
+would cost about 3.6 uW at 136 MHz in the typical corner (0.011 pJ of
+internal power at each clock edge and 2.9 fF of pin), about 1 mW for the
+block's spare flops with their leaf buffers, which would take the idle
+ratio from 14.4% past the 15% limit. Tied off, the spares cost leakage
+only, and sign-off's timing sees no clock on them. A fix that uses a spare
+flop cuts its clock from the tie and routes a branch from the nearest leaf
+buffer of its clock.
+
+The gates, ties, diodes and tie nets are dont_touch, so no repair removes,
+resizes or buffers them. The flops are left free, since a dont_touch flop
+stops the tree builder, and nothing reaches them through their tied pins.
+
+Scan
+~~~~
+
+The spare flops stay out of the chains. The floorplan check and ``make
+check-scan`` exempt exactly the flops that the spare list names (the
+placement's record at the placed DEF, ``make spare-report``'s list at the
+final netlist) and fail if the counts differ. A spare flop that a fix uses
+joins the chain that is shortest at that time, between its last flop and its
+scan output buffer, with its scan enable taken from the nearest scan enable
+buffer. The chains differ by one flop at most, so a fix with several flops
+spreads them over the shortest chains one each and keeps that rule.
+
+Checks
+~~~~~~
+
+``make spare-report`` (part of ``make signoff``) reads each level's final
+DEF against the placement's record. It lists the spares by cell and cluster
+with their locations, checks that each cluster holds every kind, that no
+spare was removed, resized or wired into the design, that the synthesized
+netlist holds none, and gives the largest distance from any standard cell
+to the farthest cell of its nearest complete cluster against the bound of
+150 um. ``make spare-report-bad`` runs it on a copy of the partition's DEF
+with one cluster deleted and one spare output wired onto a design net, and
+passes only if the report fails.
+
+Cost
+~~~~
+
+The estimate before the first layout, from the cluster of 194.1 um2 and
+the typical corner's Liberty:
+
+================================== ==========================================
+Item                               Estimate
+================================== ==========================================
+clusters, partition and top        about 48 and 40
+spare cells, partition and top     about 720 and 600
+spare area, partition              9,300 um2, 2.0%
+spare area, top                    7,800 um2, 2.7%
+partition utilization, routed      49.4% (48.4% in 1.1, plus 1.0 point)
+spare leakage, block               0.6 uW (2.5 nW a cluster)
+idle ratio                         14.4%, since the spares add leakage only
+largest distance to a cluster      at most 150 um, but for the top's west and
+                                   east strips
+================================== ==========================================
+
+Shares are of the level's other standard cells, fill left out. Beyond the
+spares themselves, the layouts changed as any new placement does: the
+locked clusters moved the logic around them, and the tree and repair came
+out differently.
+
+Rebuilding the layouts
+~~~~~~~~~~~~~~~~~~~~~~
+
+A metal-only fix must start from the released masks, and routed databases
+are not kept in the repository. The layout stages repeat exactly at their
+pinned thread count, and the GDS is written without time stamps, so a
+build from an empty folder gives the same bytes. ``flow/layout_checksums.txt``
+holds the release's checksums of both levels' final DEF and GDS, with the
+router's version and thread count and the GDS writer's version. ``make
+layout-rebuild-check`` rebuilds the layouts and fails on any difference
+from it. It is the first step of every metal-only fix.
+
+Metal-only fixes
+~~~~~~~~~~~~~~~~
+
+A fix is made on the rebuilt 1.2 database of the level it changes. It takes
+the cells it needs from the nearest complete cluster (``spares.tsv`` in the
+hand-off lists them with their locations), disconnects their inputs from
+the tie net and wires them into the changed logic. A spare flop gets its
+clock from the nearest leaf buffer of its clock and joins a chain as above.
+Only the signal layers Metal1 to Metal5 and their vias may change. The
+router is held to that by a session that turns every net the fix does not
+touch into a special net with its shapes kept, routes the changed nets, and
+splices their wiring back into the database. Sign-off's ``[frozen]`` check
+then starts from the rebuilt 1.2 DEF and keeps ``ports``, ``pins``,
+``pin_order``, ``outline`` and ``base_layers``: the same cells in the same
+places, fill included. A hold miss is mended with the cluster's delay cell
+and an antenna fault with its diodes, never with a new cell. The stage is
+written with the first fix that needs it.
+
 Budgets
 -------
 
