@@ -204,9 +204,14 @@ proc clock_arrival {pin} {
   expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}
 }
 
+# Registers that no clock reaches, the spare flops with their clock tied
+# off, have no arrival and are left out.
 set clock_pins {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
   set instance [$pin instance]
+  if {![llength [get_property $pin clocks]]} {
+    continue
+  }
   if {![get_property [$instance liberty_cell] is_memory]} {
     dict set clock_pins [get_full_name $instance] $pin
   }
