@@ -34,6 +34,17 @@ check_placement
 # FIFO SRAM clock pins off the tree
 set sram_clock_pins [detach_clock_pins $sram_master {A_CLK B_CLK}]
 
+# spares
+# The clusters are locked from placement on. Left locked in the spine, they
+# kept the tree's buffers off their spots, and the top's registers came
+# 0.36 ns behind the partitions' in flat timing, past the port skew limit.
+# Free here, they move a few microns for the tree and keep their cells.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[is_spare $inst]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
 # tree
 # The partitions' clock pins are sinks with the insertion delay that their
 # timing views give, so the top's registers are balanced to the registers
