@@ -1133,7 +1133,10 @@ ports' input buffers and a few repair buffers, which stay beyond the bound.
 Each cluster's cells are locked when they are placed. The legalizer, the
 partition's incremental placement after its regions are removed, the tree
 and every repair then move the logic around them, so a cluster stays
-within its three rows.
+within its three rows. The top frees its clusters before the clock tree:
+locked in the spine, they kept the tree's buffers off their spots, and
+flat timing put the top's registers 0.36 ns behind the partitions' (port
+register skew 0.604 ns). Freed, they move a few microns at most.
 
 Tie-off and clock
 ~~~~~~~~~~~~~~~~~
