@@ -1185,26 +1185,36 @@ Cost
 ~~~~
 
 The estimate before the first layout, from the cluster of 194.1 um2 and
-the typical corner's Liberty:
+the typical corner's Liberty, and the figures of run r26:
 
-================================== ==========================================
-Item                               Estimate
-================================== ==========================================
-clusters, partition and top        about 48 and 40
-spare cells, partition and top     about 720 and 600
-spare area, partition              9,300 um2, 2.0%
-spare area, top                    7,800 um2, 2.7%
-partition utilization, routed      49.4% (48.4% in 1.1, plus 1.0 point)
-spare leakage, block               0.6 uW (2.5 nW a cluster)
-idle ratio                         14.4%, since the spares add leakage only
-largest distance to a cluster      at most 150 um, but for the top's west and
-                                   east strips
-================================== ==========================================
+================================== ===================== =====================
+Item                               Estimate              Run r26
+================================== ===================== =====================
+clusters, partition and top        about 48 and 40       49 and 43
+spare cells, partition and top     about 720 and 600     735 and 645
+spare area, partition              9,300 um2, 2.0%       9,513 um2, 1.97%
+spare area, top                    7,800 um2, 2.7%       8,348 um2, 2.94%
+partition utilization, routed      49.4% (48.4% in 1.1   50.9%
+                                   plus 1.0 point)
+spare leakage, block               0.6 uW (2.5 nW a      not separated;
+                                   cluster)              sign-off leakage
+                                                         7.31 uW partition and
+                                                         4.42 uW top, against
+                                                         6.84 and 4.30 in 1.1
+idle ratio                         14.4%, since the      13.5% (7.48 of 55.45
+                                   spares add leakage    mW)
+                                   only
+largest distance to a cluster      at most 150 um, but   141.5 um partition;
+                                   for the top's west    828.5 um top, 592
+                                   and east strips       cells beyond 150 um,
+                                                         all in those strips
+================================== ===================== =====================
 
 Shares are of the level's other standard cells, fill left out. Beyond the
-spares themselves, the layouts changed as any new placement does: the
-locked clusters moved the logic around them, and the tree and repair came
-out differently.
+spares themselves, the layouts changed as any new placement does. The
+partition's tree came out 0.1 to 0.2 ns longer, which raised the workload
+power from 49.82 to 55.45 mW and the flat port-register skew from 0.169 to
+0.428 ns (r26).
 
 Rebuilding the layouts
 ~~~~~~~~~~~~~~~~~~~~~~

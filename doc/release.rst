@@ -1,6 +1,68 @@
 Release notes
 =============
 
+Release 1.2 (in progress)
+-------------------------
+
+Release 1.2 adds spare cells to both levels, so that a logic fix after the
+base masks are made needs new metal and via masks only, and keeps the
+function, outlines, pins and targets of 1.1. Its layouts are those of
+commit fc2275b. Run r26 (:doc:`../runs/r26_release_1_2`) made them from a
+clean checkout with an empty build folder and ran ``make signoff``, with
+the partition's sign-off on one core. The release bars of both levels and
+the hand-off are still to be run on the same build, so 1.2 is not yet
+released.
+
+What changed from 1.1, and why
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Clusters of spare cells, made by the layout flow after global placement
+  (plan, Spare cells): 49 in the partition and 43 in the top, each of an
+  inverter, a buffer, NAND2, NOR2, AOI21, OAI21, XNOR2, MUX2, a scan flop
+  of the design's style, a delay cell, two antenna diodes and three tie
+  cells. Inputs are tied low, outputs open, and the flops' clock is tied
+  off. The RTL, the testbench and the synthesized netlists are those of
+  1.1, so the mutant draw, the coverage and both equivalences with 1.0
+  carry over.
+* ``make spare-report`` checks the spares at both levels, and the scan
+  checks exempt exactly the listed spare flops.
+* The GDS is written without time stamps, and the layouts rebuild byte for
+  byte from an empty folder at their pinned thread count. The checksums
+  are committed in ``flow/layout_checksums.txt``, and ``make
+  layout-rebuild-check``, the first step of ``make signoff`` and of every
+  metal-only fix, fails on any difference.
+* ``make signoff`` runs the partition's sign-off on one core, where mutant
+  17's proof ends within its CPU limit, and runs every project check even
+  when one fails.
+* The top frees its clusters before its clock tree, which flat timing
+  needed (r26).
+
+Figures of r26, against release 1.1 (r25):
+
+============================================== ================== ==================
+Figure                                         Release 1.1        1.2 layouts
+============================================== ================== ==================
+sign-off verdict, whole runs                   PASS at both       PASS at both
+release bars                                   PASS at both       not run yet
+spares, partition and top                      none               49 and 43 clusters,
+                                                                  1.97% and 2.94% area
+largest distance to a complete cluster         none               141.5 um partition,
+                                                                  828.5 um top (missed)
+routed cells, partition and top                22,633, 13,202     24,174, 14,050
+workload power, standard cells (mW)            49.8               55.5
+idle power, and its share of the workload's    7.2 mW, 14.4%      7.5 mW, 13.5%
+worst setup, partition and top                 +0.145, +0.431 ns  +0.331, +0.439 ns
+worst hold, partition and top                  +0.050, +0.061 ns  +0.076, +0.069 ns
+flat setup and hold                            +0.431, +0.050 ns  +0.439, +0.046 ns
+port register skew, flat, slow and fast        0.169, 0.156 ns    0.428, 0.207 ns
+partition utilization, routed                  48.4%              50.9%
+mutants caught, partition and top              26, 27 of 30       26, 27 of 30
+============================================== ================== ==================
+
+How a metal-only fix uses the spares is in the plan (Spare cells,
+Metal-only fixes) and the integration notes (Spare cells). Release 1.2's
+layouts rebuild from commit fc2275b with ``make layout-rebuild-check``.
+
 Release 1.1
 -----------
 

@@ -51,6 +51,8 @@ Run                            Level    Stage        WNS (ns) TNS (ns) Hold (ns)
 :doc:`r23_top_tree`            evb_top  sign-off     +0.431   0        +0.061    0        0   281,816
 :doc:`r25_release_1_1`         evb_part sign-off     +0.145   0        +0.050    0        0   467,731
 :doc:`r25_release_1_1`         evb_top  sign-off     +0.431   0        +0.061    0        0   281,816
+:doc:`r26_release_1_2`         evb_part sign-off     +0.331   0        +0.076    0        0   491,468
+:doc:`r26_release_1_2`         evb_top  sign-off     +0.439   0        +0.069    0        0   292,091
 ============================== ======== ============ ======== ======== ========= ======== === ======================
 
 .. toctree::
@@ -81,3 +83,5 @@ Run                            Level    Stage        WNS (ns) TNS (ns) Hold (ns)
    r23_top_tree
    r24_candidate_bench
    r25_release_1_1
+   r26_release_1_2
+   r27_bench_candidate
