@@ -9,8 +9,8 @@ base masks are made needs new metal and via masks only, and keeps the
 function, outlines, pins and targets of 1.1. Its layouts are those of
 commit fc2275b. Run r26 (:doc:`../runs/r26_release_1_2`) made them from a
 clean checkout with an empty build folder and ran ``make signoff``, with
-the partition's sign-off on one core. The release bars of both levels and
-the hand-off are still to be run on the same build, so 1.2 is not yet
+the partition's sign-off on one core, and ``make handoff``. The release
+bars of both levels are still to pass on the same build, so 1.2 is not yet
 released.
 
 What changed from 1.1, and why
@@ -43,7 +43,7 @@ Figures of r26, against release 1.1 (r25):
 Figure                                         Release 1.1        1.2 layouts
 ============================================== ================== ==================
 sign-off verdict, whole runs                   PASS at both       PASS at both
-release bars                                   PASS at both       not run yet
+release bars                                   PASS at both       not passed yet
 spares, partition and top                      none               49 and 43 clusters,
                                                                   1.97% and 2.94% area
 largest distance to a complete cluster         none               141.5 um partition,

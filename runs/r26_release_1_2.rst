@@ -14,11 +14,12 @@ sign-off runs on one core and the top's on four::
     make handoff
     signoff run signoff/evb_top.toml --release -j 4 --out build/signoff_release/evb_top
 
-In this session only the first step ran. The partition's whole run on one
-core took 2 h 4 min (its DRC alone 56 min), which left no room for the
-partition's release bars, also on one core, before the session's end. The
-release bars and the hand-off remain to be run on this build, one after
-the other with nothing else on the machine, so 1.2 is not yet released.
+The partition's whole run on one core took 2 h 4 min (its DRC alone 56
+min), which left no room for the partition's release bars, also on one
+core, in this session. ``make handoff`` and the top's release bars ran
+after ``make signoff`` and the CI run, each alone on the machine. The
+partition's release bars remain to be run on this build, so 1.2 is not yet
+released.
 
 ================================================ ======= =================
 Step                                             Exit    Time
@@ -26,8 +27,8 @@ Step                                             Exit    Time
 ``make signoff`` (layouts, rebuild comparison,   2       9,834 s
 whole runs, every project check)                         (23:39 to 02:23)
 partition release bars, one core                 not run
-``make handoff``                                 not run
-top release bars                                 not run
+``make handoff``                                 0       203 s
+top release bars                                 1       1,429 s
 ================================================ ======= =================
 
 ``make signoff`` exited 2 because one project check failed, the spare
@@ -195,7 +196,9 @@ Figures
 Figure                                  r25 (1.1)          r26 (1.2 layouts)
 ======================================= ================== ==================
 sign-off verdict, whole runs            PASS, PASS         PASS, PASS
-release bars                            PASS, PASS         not run
+release bars                            PASS, PASS         top failed on
+                                                           record only; part
+                                                           not run
 worst setup, partition and top (ns)     +0.145, +0.431     +0.331, +0.439
 worst hold, partition and top (ns)      +0.050, +0.061     +0.076, +0.069
 flat setup and hold (ns)                +0.431, +0.050     +0.439, +0.046
@@ -239,6 +242,43 @@ idle power. ``runs/signoff.csv`` was renewed by ``--record``.
 The pictures of the README and the plan were drawn again from this run's
 final DEFs (``make doc-picture``), with the spare clusters in light blue.
 
+Hand-off
+--------
+
+After ``make signoff`` and the CI run, ``make handoff`` ran on the same
+build with nothing beside it and exited 0 after 203 s, with 50 files (the
+two spare lists added to r25's 48), each named with commit fc2275b
+(``runs/r26_handoff_manifest.tsv``, as ``make handoff`` wrote it). Its flat
+timing on the flow's scaled SPEF gave setup +0.386 ns and hold +0.003 ns,
+and a port register skew of 0.540 ns slow, 0.293 ns typical and 0.190 ns
+fast; all four written SDC files read back, and the pin map matched the
+routed top (690 signal pins). That hold margin of 3 ps is the thinnest
+figure of the release; sign-off's own extraction gives +0.046 ns for the
+same flat check. The hand-off ran before the partition's release bars,
+against the order of r25, because those could not run in this session.
+
+Top release bars
+----------------
+
+The top's release bars then ran alone on the machine and failed on one
+check, ``record``, with every other check passed::
+
+    PASS  mutants      2 of 2 items passed, 1426 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        6 of 6 items passed, 0 s
+    FAIL  record       22 of 24 items passed, 0 s
+            fail cell_area_um2: 2.9209e+05, recorded as 2.8182e+05 (within 5.64e+03)
+            fail power_mw: 51.253, recorded as 46.067 (within 0.921)
+    SIGNOFF FAIL evb_top (not signed off): 30 passed; failed: record; not applicable: frozen, rebuilt, faults
+
+``record`` compares the run with ``runs/signoff.csv``. ``make signoff``
+had renewed that file in the checkout with ``--record``, but before
+``make handoff`` the file was set back to the release commit's, which
+holds 1.1's figures, so the bars compared 1.2's layouts with 1.1's record.
+The renewed file is now committed (it equals the ``--record`` output). The
+top's release bars must run again with it, after the partition's. This
+run is recorded and its verdict is not counted.
+
 Bench candidate
 ---------------
 
@@ -248,11 +288,18 @@ bench in ``tb/``.
 Not run, and open
 -----------------
 
-* The release bars of both levels and ``make handoff``. They are to run on
-  this build (``/var/cache`` folder of the run, commit fc2275b), the
-  partition on one core, before 1.2 is released.
+* The partition's release bars, on one core. They are to run on this
+  build (commit fc2275b), with nothing else on the machine, before 1.2 is
+  released.
 * The top's reach bound, missed for the 592 cells of the west and east edge
   strips, as above.
-* ``.ci/run`` ran on a clean clone of fc2275b after the run (see the
-  README).
+CI
+--
+
+``.ci/run`` on a clean clone of fc2275b with an empty HOME, after
+``make signoff`` had ended, exited 0 after 911 s::
+
+    29 passed, 0 failed
+    ci: make ci exit 0 after 909 s
+    ci: 1 passed, 0 failed
 
