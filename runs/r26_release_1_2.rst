@@ -293,6 +293,7 @@ Not run, and open
   released.
 * The top's reach bound, missed for the 592 cells of the west and east edge
   strips, as above.
+
 CI
 --
 
