@@ -228,7 +228,9 @@ cells) holds the fixes.
      - The partition's runs that hold the mutant check run on one core
        (``PART_SIGNOFF_JOBS``). Every run is recorded, and a cut-off proof
        is never counted and blocks the release on that figure.
-     - the release record's mutant lines with the proof's time; run r26
+     - the release record's mutant lines with the proof's time: mutant 17
+       proved in 14.74 s (whole run) and 14.06 s (release bars), both on
+       one core, 26 of 30 caught in each; run r26
    * - S3
      - Two builds from empty folders differ because the GDS writer puts the
        time into the headers. The next fix's ``[frozen]`` start is rebuilt

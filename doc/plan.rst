@@ -1130,6 +1130,18 @@ partitions' halos along the west and east edges are 13 um wide, narrower
 than the spare flop (16.8 um), so no cluster fits there. They hold the link
 ports' input buffers and a few repair buffers, which stay beyond the bound.
 
+The strips' rows are 27 sites wide (12.96 um, from the top's final DEF).
+The kit's flop with the same asynchronous reset but no scan input
+(``dfrbpq_1``) is exactly 12.96 um wide, and the other thirteen cells of a
+cluster take 34.56 um of row, so a strip cluster of that flop would take
+four free rows of a strip. About seven such clusters along each strip
+(clusters at most 298 um apart, for a 150 um reach across a 13 um strip)
+would bring the 592 cells within the bound. Their flop could not join a
+scan chain without a multiplexer built from the cluster's own gates, so
+a fix that takes it would leave one flop unscanned. This is not built in
+release 1.2: it changes the top's layout, and with it every run of the
+release. The top's reach stays open with the figure of run r26.
+
 Each cluster's cells are locked when they are placed. The legalizer, the
 partition's incremental placement after its regions are removed, the tree
 and every repair then move the logic around them, so a cluster stays

@@ -1,17 +1,21 @@
 Release notes
 =============
 
-Release 1.2 (in progress)
--------------------------
+Release 1.2
+-----------
 
 Release 1.2 adds spare cells to both levels, so that a logic fix after the
 base masks are made needs new metal and via masks only, and keeps the
 function, outlines, pins and targets of 1.1. Its layouts are those of
 commit fc2275b. Run r26 (:doc:`../runs/r26_release_1_2`) made them from a
 clean checkout with an empty build folder and ran ``make signoff``, with
-the partition's sign-off on one core, and ``make handoff``. The release
-bars of both levels are still to pass on the same build, so 1.2 is not yet
-released.
+the partition's sign-off on one core, and ``make handoff``; both whole
+runs gave ``SIGNOFF PASS``. The release bars then gave ``SIGNOFF PASS`` at
+both levels on the same build, from a checkout of commit 2d7baec, which
+changes records and documents only. Every project check passed but the
+top's spare reach: its 150 um bound is missed by the cells of the strips
+along the west and east die edges (828.5 um), a target of this release
+that stays open.
 
 What changed from 1.1, and why
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -43,7 +47,7 @@ Figures of r26, against release 1.1 (r25):
 Figure                                         Release 1.1        1.2 layouts
 ============================================== ================== ==================
 sign-off verdict, whole runs                   PASS at both       PASS at both
-release bars                                   PASS at both       not passed yet
+release bars                                   PASS at both       PASS at both
 spares, partition and top                      none               49 and 43 clusters,
                                                                   1.97% and 2.94% area
 largest distance to a complete cluster         none               141.5 um partition,
@@ -61,7 +65,23 @@ mutants caught, partition and top              26, 27 of 30       26, 27 of 30
 
 How a metal-only fix uses the spares is in the plan (Spare cells,
 Metal-only fixes) and the integration notes (Spare cells). Release 1.2's
-layouts rebuild from commit fc2275b with ``make layout-rebuild-check``.
+layouts rebuild from commit fc2275b, or any later commit with the same
+``flow/layout_checksums.txt``, with ``make layout-rebuild-check``.
+
+Known weaknesses of 1.2, beyond those of 1.1 below:
+
+* The top's spare reach is 828.5 um against 150 um: 592 cells in the 13 um
+  strips along the west and east die edges (563 input buffers, 15 slew and
+  14 repair buffers), where the spare flop (16.8 um) does not fit. The
+  plan (Spare cells, Amount and spread) gives a way to close it that was
+  not built.
+* The partition's clock tree is 0.1 to 0.2 ns longer than 1.1's, which
+  raised the workload power from 49.8 to 55.5 mW and the flat
+  port-register skew from 0.169 to 0.428 ns (limit 0.6).
+* The hand-off's flat timing on the flow's scaled SPEF leaves a hold margin
+  of +0.003 ns (+0.046 ns on sign-off's extraction).
+* The spare flops are on no clock; a fix that takes one routes a branch
+  from the nearest leaf buffer, which the next timing run must judge.
 
 Release 1.1
 -----------
@@ -204,8 +224,8 @@ Known weaknesses
 * The cycle model that found the ``refill_pairs`` round is not in the
   repository (r24).
 
-Rebuilding releases 1.0 and 1.1
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Rebuilding releases 1.0, 1.1 and 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each release rebuilds from a checkout of its commit with an empty build
 folder, for example in a worktree of its own. Release 1.0 is commit
@@ -222,6 +242,17 @@ Release 1.1 is commit 0a9b0e6 (run r25)::
     cd ../agusan-evb-1.1
     make signoff SIGNOFF_FLAGS="--record -j 4"
     signoff run signoff/evb_part.toml --release -j 4 --out build/signoff_release/evb_part
+    make handoff
+    signoff run signoff/evb_top.toml --release -j 4 --out build/signoff_release/evb_top
+
+Release 1.2 is commit fc2275b's layouts (run r26); 2d7baec and later
+commits with the same layout inputs rebuild them byte for byte. The
+partition's sign-off runs on one core::
+
+    git worktree add ../agusan-evb-1.2 2d7baec
+    cd ../agusan-evb-1.2
+    make signoff SIGNOFF_FLAGS="--record -j 4"     # starts with make layout-rebuild-check
+    signoff run signoff/evb_part.toml --release -j 1 --out build/signoff_release/evb_part
     make handoff
     signoff run signoff/evb_top.toml --release -j 4 --out build/signoff_release/evb_top
 

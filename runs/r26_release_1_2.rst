@@ -4,10 +4,10 @@ r26: release 1.2 with spare cells
 Release 1.2 adds spare cells to both levels for metal-only fixes (plan,
 Spare cells) and keeps the function, outlines, pins and targets of 1.1. The
 RTL, the testbench and the synthesized netlists are those of 1.1. The
-release was made from a clean checkout of the release commit fc2275b, a
-fresh clone with ``build/`` linked to an empty folder. The four steps ran
-one after the other with nothing else on the machine, the partition's
-sign-off runs on one core and the top's on four::
+layouts were made from a clean checkout of commit fc2275b, a fresh clone
+with ``build/`` linked to an empty folder. Each step ran with nothing else
+on the machine, the partition's sign-off runs on one core and the top's on
+four::
 
     make signoff SIGNOFF_FLAGS="--record -j 4"        # the partition at -j 1 (PART_SIGNOFF_JOBS)
     signoff run signoff/evb_part.toml --release -j 1 --out build/signoff_release/evb_part
@@ -15,20 +15,28 @@ sign-off runs on one core and the top's on four::
     signoff run signoff/evb_top.toml --release -j 4 --out build/signoff_release/evb_top
 
 The partition's whole run on one core took 2 h 4 min (its DRC alone 56
-min), which left no room for the partition's release bars, also on one
-core, in this session. ``make handoff`` and the top's release bars ran
-after ``make signoff`` and the CI run, each alone on the machine. The
-partition's release bars remain to be run on this build, so 1.2 is not yet
-released.
+min), which left no room for the partition's release bars in the first
+session. ``make handoff`` and a first run of the top's release bars ran
+after ``make signoff`` and the CI run, each alone on the machine; that
+top run compared with 1.1's record and is not counted (Top release bars,
+first run). In a second session the same clone was brought forward to
+commit 2d7baec, which adds only this record, the renewed
+``runs/signoff.csv``, documents and pictures to fc2275b (no layout input
+changed; the build's ``layout_checksums.txt`` still equalled the committed
+one), and the release bars of both levels ran on the same build, the
+partition's first, one after the other with nothing else on the machine.
 
 ================================================ ======= =================
 Step                                             Exit    Time
 ================================================ ======= =================
 ``make signoff`` (layouts, rebuild comparison,   2       9,834 s
-whole runs, every project check)                         (23:39 to 02:23)
-partition release bars, one core                 not run
-``make handoff``                                 0       203 s
-top release bars                                 1       1,429 s
+whole runs, every project check), fc2275b                (23:39 to 02:23)
+``make handoff``, fc2275b                        0       203 s
+top release bars, first run, not counted         1       1,429 s
+partition release bars, one core, 2d7baec        0       4,212 s
+                                                         (03:27 to 04:38)
+top release bars, four cores, 2d7baec            0       1,424 s
+                                                         (04:38 to 05:02)
 ================================================ ======= =================
 
 ``make signoff`` exited 2 because one project check failed, the spare
@@ -196,9 +204,7 @@ Figures
 Figure                                  r25 (1.1)          r26 (1.2 layouts)
 ======================================= ================== ==================
 sign-off verdict, whole runs            PASS, PASS         PASS, PASS
-release bars                            PASS, PASS         top failed on
-                                                           record only; part
-                                                           not run
+release bars                            PASS, PASS         PASS, PASS
 worst setup, partition and top (ns)     +0.145, +0.431     +0.331, +0.439
 worst hold, partition and top (ns)      +0.050, +0.061     +0.076, +0.069
 flat setup and hold (ns)                +0.431, +0.050     +0.439, +0.046
@@ -206,7 +212,9 @@ port register skew, flat, slow and      0.169, 0.156       0.428, 0.207
 fast (ns)
 clock gate setup and hold (ns)          +0.524, +0.230     +0.517, +0.250
 mutants of 30 and control of 20,        26, 19             26, 19
-partition (17 proved, CPU s)            (12.68)            (14.74)
+partition (17 proved, CPU s)            (12.68)            (14.74 whole run,
+                                                           14.06 release
+                                                           bars)
 mutants of 30 and control of 20, top    27, 19             27, 19
 coverage lines and branches, partition  99.5%, 97.9%       99.5%, 97.9%
 coverage lines and branches, top        99.8%, 99.1%       99.8%, 99.1%
@@ -255,12 +263,13 @@ fast; all four written SDC files read back, and the pin map matched the
 routed top (690 signal pins). That hold margin of 3 ps is the thinnest
 figure of the release; sign-off's own extraction gives +0.046 ns for the
 same flat check. The hand-off ran before the partition's release bars,
-against the order of r25, because those could not run in this session.
+against the order of r25, because those could not run in the first
+session.
 
-Top release bars
-----------------
+Top release bars, first run
+---------------------------
 
-The top's release bars then ran alone on the machine and failed on one
+The top's release bars first ran alone on the machine and failed on one
 check, ``record``, with every other check passed::
 
     PASS  mutants      2 of 2 items passed, 1426 s
@@ -275,9 +284,42 @@ check, ``record``, with every other check passed::
 had renewed that file in the checkout with ``--record``, but before
 ``make handoff`` the file was set back to the release commit's, which
 holds 1.1's figures, so the bars compared 1.2's layouts with 1.1's record.
-The renewed file is now committed (it equals the ``--record`` output). The
-top's release bars must run again with it, after the partition's. This
-run is recorded and its verdict is not counted.
+The renewed file was then committed (it equals the ``--record`` output).
+This run is recorded and its verdict is not counted.
+
+Release bars
+------------
+
+On the clone brought forward to 2d7baec, with the committed
+``runs/signoff.csv`` and r26's build, nothing else on the machine, the
+partition's release bars on one core and then the top's on four::
+
+    SIGNOFF PASS evb_part: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS evb_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+The partition's run took 4,212 s. Its mutant check drew the same mutants
+as the whole run and caught 26 of 30 and 19 of 20 control, with the same
+survivors (21, 22, 26, 27 and control 105), and the proof of mutant 17
+ended inside its limit::
+
+    PASS  mutants      2 of 2 items passed, 4208 s
+    proofs/proof17.log: Networks are equivalent.  Time =    14.06 sec
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  record       24 of 24 items passed, 0 s
+
+The top's run took 1,424 s; 27 of 30 and 19 of 20 control caught, the
+survivors those of the whole run (5, 8, 24 and control 95)::
+
+    PASS  mutants      2 of 2 items passed, 1419 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  record       24 of 24 items passed, 0 s
+
+Both ``record`` checks compared with the committed ``runs/signoff.csv``:
+cell area 4.9147e5 and 2.9209e5 um2, power 8.8406 and 51.253 mW, setup
++0.3312 and +0.4392 ns, hold +0.0765 and +0.0694 ns. Sign-off's static IR
+drop was 0.030% in the partition and 0.287% in the top. ``signoff/pending``
+is empty.
 
 Bench candidate
 ---------------
@@ -288,11 +330,12 @@ bench in ``tb/``.
 Not run, and open
 -----------------
 
-* The partition's release bars, on one core. They are to run on this
-  build (commit fc2275b), with nothing else on the machine, before 1.2 is
-  released.
 * The top's reach bound, missed for the 592 cells of the west and east edge
-  strips, as above.
+  strips, as above. This is the one target of the release that is not
+  met; every sign-off check and every other project check passed. The
+  plan (Spare cells, Amount and spread) gives a way to close it in a later
+  layout, strip clusters with a flop of the kit's non-scan kind, which was
+  not built.
 
 CI
 --
