@@ -94,18 +94,28 @@ them::
     1c25d1a50f30d7e1654fa9f19705f66a  build/evb_top/final/evb_top.def
     9897d345821b52f8ceda6dd555caae9e  build/evb_top/final/evb_top.gds
 
-The check was seen to fail on a build with one setting changed: a scratch
-clone with the top's ``spare_reach`` at 134 um instead of 135 um, run
-against the checksums of the commit before the last tree change
-(cfe5a44), gave::
+The check was seen to fail on a build with one setting changed, against
+the committed checksums. After the release bars, a scratch clone of
+3e5b4dd (the same layout inputs as fc2275b) with the top's
+``spare_reach`` at 134 um instead of 135 um, built from an empty folder
+(220 s), gave::
 
     6,7c6,7
-    < 1ed156c7f1144a383c0d7c9b65b04b41  build/evb_top/final/evb_top.def
-    < 45e18ef2045978614b3f19833e99bc5a  build/evb_top/final/evb_top.gds
+    < 1c25d1a50f30d7e1654fa9f19705f66a  build/evb_top/final/evb_top.def
+    < 9897d345821b52f8ceda6dd555caae9e  build/evb_top/final/evb_top.gds
     ---
-    > f1dbaf1ad8110c008a5c6b5165b5d1fe  build/evb_top/final/evb_top.def
-    > 5c9d863fc9d7d538e6b508f823556a16  build/evb_top/final/evb_top.gds
+    > 6a028cc99f8ffebb4fdca3f9b2aaa48b  build/evb_top/final/evb_top.def
+    > 86ae682a781fcfd109998741d32ec44a  build/evb_top/final/evb_top.gds
     FAIL layouts differ from flow/layout_checksums.txt
+
+The partition, built in the same empty folder, matched. With the setting
+put back, the same build reran the top's stages (74 s) and gave::
+
+    PASS layouts equal to flow/layout_checksums.txt
+
+so the failure came from the changed setting alone. An earlier trial of
+the same change ran against the checksums of cfe5a44, before the last tree
+change.
 
 Sign-off
 --------
