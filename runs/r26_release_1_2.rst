@@ -357,3 +357,9 @@ CI
     ci: make ci exit 0 after 909 s
     ci: 1 passed, 0 failed
 
+After the release bars, ``.ci/run`` on a clean clone of 3e5b4dd (this
+record's first completion) with an empty HOME exited 0 after 914 s::
+
+    29 passed, 0 failed
+    ci: make ci exit 0 after 912 s
+    ci: 1 passed, 0 failed
