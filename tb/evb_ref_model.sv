@@ -178,6 +178,12 @@ module evb_ref_model
     hypothesis_t        low;
   } expect_status_t;
 
+  typedef struct {
+    longint at;
+    int     words;
+    logic   starts;
+  } eager_item_t;
+
   // Run state. The loop bound link_count is a variable, because the simulator
   // unrolls constant loops around the inlined functions and the code explodes.
   logic   trace;
@@ -259,6 +265,8 @@ module evb_ref_model
   hypothesis_t   expanded [$];
   hypothesis_t   eager;
   longint eager_words;
+  eager_item_t eager_recent [$];
+  logic   eager_skipping;
   logic   stream_lost;
   int     stream_errors;
 
@@ -431,6 +439,8 @@ module evb_ref_model
     hypotheses.delete();
     hypotheses.push_back(fresh_hypothesis());
     eager = fresh_hypothesis();
+    eager_recent.delete();
+    eager_skipping = 1'b0;
     stream_lost = 1'b0;
     stream_errors = 0;
     last_sent = '0;
@@ -1294,9 +1304,41 @@ module evb_ref_model
       apply_event(eager, events[eager.ver]);
     started = take(eager, item, '0, now);
     words = eager.pending_count;
-    eager_words += words;
+    if (started)
+      eager_skipping = 1'b0;
+    if (!eager_skipping)
+      eager_words += words;
     eager.pending_count = '0;
+    while (eager_recent.size() > 0 && eager_recent[0].at <= now - WRITE_DELAY - 2)
+      void'(eager_recent.pop_front());
+    eager_recent.push_back('{now, eager_skipping ? 0 : words, started});
     return words;
+  endfunction
+
+  // After discarding the framer drops every item up to the next window start
+  // (interface description, Back-pressure and discarding).
+  // The end lies a cycle before the pin falls, and items reach the framer more
+  // than WRITE_DELAY cycles after the model merges them, so the items of the
+  // last WRITE_DELAY + 2 cycles count as dropped up to the first that starts a
+  // window; older words already count as written.
+  function automatic void skip_after_discarding();
+    int words;
+    eager_skipping = 1'b1;
+    foreach (eager_recent[j]) begin
+      if (eager_recent[j].at <= now - WRITE_DELAY - 2)
+        continue;
+      if (eager_recent[j].starts) begin
+        eager_skipping = 1'b0;
+        break;
+      end
+      if (eager_recent[j].at <= now - WRITE_DELAY)
+        continue;
+      words = eager_recent[j].words;
+      for (longint t = eager_recent[j].at; t < now; t++)
+        eager_at[t] -= words;
+      eager_words -= words;
+      eager_recent[j].words = 0;
+    end
   endfunction
 
   // Brings every hypothesis to a state with a word to offer, or to the end
@@ -2163,6 +2205,7 @@ module evb_ref_model
         end
         if (b == FLAG_DISCARDING && !status_flags[b]) begin
           discard_falls.push_back(now);
+          skip_after_discarding();
           // the counter clears with the end; if the FIFO is still congested it starts again from 0
           if (rise_estimate_ok) begin
             occ_rise = occ_rise - (reads - reads_rise);

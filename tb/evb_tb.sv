@@ -162,8 +162,18 @@ module evb_tb;
     return 20'(stamp_base + stamp_rate * at + ahead[n]);
   endfunction
 
+  // The draws are made one by one, monitor first and chip last, so that every
+  // simulator makes the same hits; sign-off's runs drew them in this order.
   function automatic logic [63:0] random_hit(input logic [19:0] stamp, input logic timeout);
-    return make_hit(stamp, 10'(random32()), 5'(random32()), 9'(random32()), timeout, 11'(random32()));
+    logic [10:0] monitor;
+    logic [8:0]  amplitude;
+    logic [4:0]  channel;
+    logic [9:0]  chip;
+    monitor = 11'(random32());
+    amplitude = 9'(random32());
+    channel = 5'(random32());
+    chip = 10'(random32());
+    return make_hit(stamp, chip, channel, amplitude, timeout, monitor);
   endfunction
 
   // The last data words that the link presents, sent or queued, since its last K word
