@@ -362,8 +362,9 @@ foreach in_port $scan_in_ports out_port $scan_out_ports {
   verdict [expr {$tail ne "" && ![synchronizer_first_stage $tail]}] scan/tail/$in_port \
     "ends on [expr {$tail eq {} ? {nothing} : [$tail getName]}]"
 }
-# Spare flops stay out of the chains. Exactly the flops that the placement
-# stage recorded as spares are exempt, and they must all be found.
+# Spare flops stay out of the chains. Exactly the spares that the placement
+# stage listed are exempt, by name, with the cells the list gives, and every
+# listed spare flop must be found, scan flop or not.
 set spare_list [env_or SPARES build/$level/place/spares.tsv]
 set listed {}
 if {[file exists $spare_list]} {
@@ -375,19 +376,34 @@ if {[file exists $spare_list]} {
   }
   close $in
 }
-set flops {}
-set spare_flops 0
+proc is_flop {master} {
+  return [expr {$master ne "NULL" && [$master findMTerm CLK] ne "NULL"}]
+}
 set listed_flops 0
 dict for {name cell} $listed {
-  set master [[ord::get_db] findMaster $cell]
-  if {$master ne "NULL" && [$master findMTerm $scan_data_pin] ne "NULL"} {
+  if {[is_flop [[ord::get_db] findMaster $cell]]} {
     incr listed_flops
   }
 }
+set spare_flops 0
+set unlisted {}
+set mismatched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set cell [[$inst getMaster] getName]
+  if {[dict exists $listed $name]} {
+    if {[dict get $listed $name] ne $cell} {
+      lappend mismatched $name
+    } elseif {[is_flop [$inst getMaster]]} {
+      incr spare_flops
+    }
+  } elseif {[string match "$spare_prefix*" $name]} {
+    lappend unlisted $name
+  }
+}
+set flops {}
 foreach flop [scan_flops] {
-  if {[dict exists $listed [$flop getName]]} {
-    incr spare_flops
-  } else {
+  if {![dict exists $listed [$flop getName]]} {
     lappend flops $flop
   }
 }
@@ -397,8 +413,11 @@ dict for {name count} $chained {
     incr unchained_spares
   }
 }
-verdict [expr {[file exists $spare_list] && $spare_flops == $listed_flops && $unchained_spares == 0}] scan/spares \
-  "$spare_flops of $listed_flops listed spare flops found and exempt ([dict size $listed] spares in $spare_list), $unchained_spares in chains"
+verdict [expr {[file exists $spare_list] && $spare_flops == $listed_flops && $unchained_spares == 0
+               && ![llength $unlisted] && ![llength $mismatched]}] scan/spares \
+  [string trim "$spare_flops of $listed_flops listed spare flops found and exempt ([dict size $listed] spares in\
+ $spare_list), $unchained_spares in chains, [llength $mismatched] with another cell [lrange $mismatched 0 2],\
+ [llength $unlisted] spares not listed [lrange $unlisted 0 2]"]
 set first_stages {}
 foreach flop $flops {
   if {[synchronizer_first_stage $flop]} {
@@ -419,11 +438,11 @@ set lengths [lsort -integer $lengths]
 verdict [expr {[lindex $lengths end] - [lindex $lengths 0] <= 1}] scan/balance "chain lengths $lengths"
 set plain {}
 foreach inst [$block getInsts] {
-  if {[dict exists $scan_twins [[$inst getMaster] getName]]} {
+  if {[dict exists $scan_twins [[$inst getMaster] getName]] && ![dict exists $listed [$inst getName]]} {
     lappend plain [$inst getName]
   }
 }
-verdict [expr {![llength $plain]}] scan/swap "[llength $plain] flops without scan [lrange $plain 0 4]"
+verdict [expr {![llength $plain]}] scan/swap "[llength $plain] flops without scan, listed spares exempt [lrange $plain 0 4]"
 set enable [[$block findBTerm $scan_enable_port] getNet]
 set fanout [llength [$enable getITerms]]
 verdict [expr {$fanout <= $scan_enable_fanout}] scan/enable_tree \

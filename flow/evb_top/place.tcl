@@ -20,27 +20,34 @@ stitch_scan_chains
 save_stage $build_dir/place/5_scan_stitch
 
 # spare clusters
-# Clusters cover the spine, the south channel between the partition columns
-# and the placed cells elsewhere that a cluster can reach. The strips along
-# the die edges, between the edge and the partitions' halos, hold port
-# buffers, and those on the west and east edges are narrower than a spare
-# flop.
+# Full clusters cover the spine and the south channel between the partition
+# columns. The strips along the die edges, between the core's edge and the
+# partitions' halos, hold the port buffers and take strip clusters, as wide
+# as the west and east strips' rows, wherever their cells need one.
 set south_top 0
 set north_bottom 1e9
+set west_left 1e9
 set west_right 0
 set east_left 1e9
+set east_right 0
+set south_bottom 1e9
+set north_top 0
 set die [[ord::get_db_block] getDieArea]
 foreach inst [instances_of $partition_master] {
   set box [$inst getBBox]
   if {[$box yMax] < [$die yMax] / 2} {
+    set south_bottom [expr {min($south_bottom, [$box yMin])}]
     set south_top [expr {max($south_top, [$box yMax])}]
   } else {
     set north_bottom [expr {min($north_bottom, [$box yMin])}]
+    set north_top [expr {max($north_top, [$box yMax])}]
   }
   if {[$box xMax] < [$die xMax] / 2} {
+    set west_left [expr {min($west_left, [$box xMin])}]
     set west_right [expr {max($west_right, [$box xMax])}]
   } else {
     set east_left [expr {min($east_left, [$box xMin])}]
+    set east_right [expr {max($east_right, [$box xMax])}]
   }
 }
 set um [expr {double([[ord::get_db_block] getDefUnits])}]
@@ -51,7 +58,31 @@ set spare_cover [list \
 # The tree stage keeps cells out of the north channel.
 set spare_keep_out [list [list [expr {$west_right / $um}] [expr {$north_bottom / $um}] \
   [expr {$east_left / $um}] [expr {[$die yMax] / $um}]]]
-insert_spares $spare_reach $spare_dense $macro_halo $spare_cover $spare_keep_out
+
+# strips
+# The ring between the core's edge and the partitions' halos is cut into
+# strips: the west and east ones beside each row of partitions, the south
+# and north ones between them. Strip clusters are as wide as the west and
+# east strips' rows.
+set core [[ord::get_db_block] getCoreArea]
+set core_left [expr {[$core xMin] / $um}]
+set core_right [expr {[$core xMax] / $um}]
+set core_bottom [expr {[$core yMin] / $um}]
+set core_top [expr {[$core yMax] / $um}]
+set ring_left [expr {$west_left / $um - $macro_halo}]
+set ring_right [expr {$east_right / $um + $macro_halo}]
+set spare_strips {}
+foreach {bottom top} [list $core_bottom [expr {$south_top / $um}] [expr {$north_bottom / $um}] $core_top] {
+  lappend spare_strips [list $core_left $bottom $ring_left $top]
+  lappend spare_strips [list $ring_right $bottom $core_right $top]
+}
+set ring_bottom [expr {$south_bottom / $um - $macro_halo}]
+set ring_top [expr {$north_top / $um + $macro_halo}]
+lappend spare_strips [list $ring_left $core_bottom $ring_right $ring_bottom]
+lappend spare_strips [list $ring_left $ring_top $ring_right $core_top]
+set strip_sites [expr {int(($ring_left - $core_left) / [lindex [site_size $site] 0])}]
+insert_spares $spare_reach $spare_dense $macro_halo $spare_cover $spare_keep_out \
+  $spare_strips $spare_strip_reach $strip_sites
 save_stage $build_dir/place/6_spares
 
 # repair and legalization

@@ -89,3 +89,9 @@ set place_seed 1
 # Second clusters go beside the sites that serve the most cells.
 set spare_reach 135.0
 set spare_dense 1
+
+# Along a strip, a cell lies at most 12.5 um across from a strip cluster's
+# farthest cell and 2 um along beyond its site, and up to 5 um past the last
+# point of the strip that the site reaches. 142 um then gives 149.4 um at
+# most against the bound of 150 um.
+set spare_strip_reach 142.0

@@ -93,20 +93,25 @@ check-reset-x:
 
 # spares
 # Each level's spares against the placement's record, on the final DEF.
-# spare-report-bad runs the report on a copy of the partition's DEF with one
-# cluster deleted and one spare wired in, and passes only if the report fails.
+# spare-report-bad runs the report on two damaged copies of the partition's
+# DEF and passes only if each fails for its own fault: one with a cluster
+# deleted and a spare wired in, one with every cluster doubled.
 SPARE_BOUND := 150
+SPARE_SHARE := 1 3
 SPARE_KINDS := sg13g2_inv_2 sg13g2_buf_2 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_a21oi_1 \
   sg13g2_o21ai_1 sg13g2_xnor2_1 sg13g2_mux2_1 sg13g2_sdfrbpq_1 sg13g2_dlygate4sd3_1 sg13g2_antennanp
+SPARE_STRIP_KINDS := sg13g2_inv_2 sg13g2_buf_2 sg13g2_nand2_1 sg13g2_nor2_1 \
+  sg13g2_dlygate4sd3_1 sg13g2_antennanp
 SPARE_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
 SPARE_DIR := $(CHECKS_DIR)/spares
 
-# $(1) level, $(2) DEF, $(3) list to write, $(4) log
+# $(1) level, $(2) DEF, $(3) list to write, $(4) log, $(5) record
 define spare_report
-python3 signoff/checks/spare_report.py --level $(1) --record build/$(1)/place/spares.tsv \
+python3 signoff/checks/spare_report.py --level $(1) --record $(or $(5),build/$(1)/place/spares.tsv) \
   --def $(2) $(addprefix --lef ,$(SPARE_LEFS)) --netlist build/$(1)/synth/$(1).v \
-  --bound $(SPARE_BOUND) --kinds "$(SPARE_KINDS)" --list $(3) > $(4) 2>&1; code=$$?; \
-grep -E '^(spares of|spare area|largest|synthesized|PASS|FAIL)' $(4) \
+  --bound $(SPARE_BOUND) --share $(SPARE_SHARE) --kinds "$(SPARE_KINDS)" --strip-kinds "$(SPARE_STRIP_KINDS)" \
+  --list $(3) > $(4) 2>&1; code=$$?; \
+grep -E '^(spares of|spare area|largest|strip clusters|synthesized|PASS|FAIL)' $(4) \
   || { tail -5 $(4); echo "FAIL no result in $(4)"; code=1; };
 endef
 
@@ -120,26 +125,46 @@ spare-report:
 	exit $$status
 
 spare-report-bad:
-	@mkdir -p $(SPARE_DIR)/bad; \
+	@mkdir -p $(SPARE_DIR)/bad; status=0; \
 	python3 signoff/checks/spare_damage.py --def build/evb_part/final/evb_part.def \
 	  --record build/evb_part/place/spares.tsv --out $(SPARE_DIR)/bad/evb_part.def; \
 	$(call spare_report,evb_part,$(SPARE_DIR)/bad/evb_part.def,$(SPARE_DIR)/bad/evb_part.tsv,$(SPARE_DIR)/bad/evb_part.log) \
-	if [ $$code = 1 ]; then echo "PASS the damaged layout fails the spare report"; \
-	else echo "FAIL the damaged layout gave exit code $$code"; exit 1; fi
+	if [ $$code = 1 ] && grep -q '^FAIL .* spares removed' $(SPARE_DIR)/bad/evb_part.log \
+	  && grep -q '^FAIL .* wired into the design' $(SPARE_DIR)/bad/evb_part.log; then \
+	  echo "PASS the layout with a cluster deleted and a spare wired in fails the spare report"; \
+	else echo "FAIL the layout with a cluster deleted and a spare wired in gave exit code $$code"; status=1; fi; \
+	python3 signoff/checks/spare_damage.py --def build/evb_part/final/evb_part.def \
+	  --record build/evb_part/place/spares.tsv --out $(SPARE_DIR)/bad/evb_part_doubled.def \
+	  --doubled $(SPARE_DIR)/bad/spares_doubled.tsv; \
+	$(call spare_report,evb_part,$(SPARE_DIR)/bad/evb_part_doubled.def,$(SPARE_DIR)/bad/evb_part_doubled.tsv,$(SPARE_DIR)/bad/evb_part_doubled.log,$(SPARE_DIR)/bad/spares_doubled.tsv) \
+	if [ $$code = 1 ] && [ "$$(grep -c '^FAIL' $(SPARE_DIR)/bad/evb_part_doubled.log)" = 1 ] \
+	  && grep -q '^FAIL spare area .* outside' $(SPARE_DIR)/bad/evb_part_doubled.log; then \
+	  echo "PASS the layout with every cluster doubled fails the spare report on its share alone"; \
+	else echo "FAIL the layout with every cluster doubled gave exit code $$code"; status=1; fi; \
+	exit $$status
 
-# Both scan checks on the placed partition with one spare flop left out of
-# the spare list: each must fail.
+# Both scan checks with a spare left out of the spare list, each must fail:
+# the partition without one spare flop, the top without one strip spare.
 .PHONY: scan-spares-bad
+
+# $(1) level, $(2) awk pattern of the row left out, $(3) netlists, $(4) other spare lists
+define scan_spares_bad
+awk '!done && $(2) {done = 1; print "$(1): left out " $$1 > "/dev/stderr"; next} 1' \
+  build/$(1)/place/spares.tsv > $(SPARE_DIR)/bad/$(1)_spares_short.tsv; \
+LEVEL=$(1) DEF=build/$(1)/place/$(1).def SPARES=$(SPARE_DIR)/bad/$(1)_spares_short.tsv \
+  $(DEF_TOOL) flow/check_floorplan.tcl > $(SPARE_DIR)/bad/$(1)_floorplan_check.log 2>&1 && status=1; \
+grep -E '^FAIL|passed, .* failed' $(SPARE_DIR)/bad/$(1)_floorplan_check.log; \
+grep -q '^FAIL scan/spares' $(SPARE_DIR)/bad/$(1)_floorplan_check.log || status=1; \
+python3 signoff/checks/scan_chains.py --top $(1) $(addprefix --netlist ,$(3)) \
+  $(addprefix --cells ,$(CELL_MODELS) $(SRAM_MODEL)) --setup $(SPARE_DIR)/bad/$(1)_scan_setup.sv \
+  --spares $(1)=$(SPARE_DIR)/bad/$(1)_spares_short.tsv $(4) > $(SPARE_DIR)/bad/$(1)_scan_chains.txt 2>&1 && status=1; \
+grep -E '^FAIL' $(SPARE_DIR)/bad/$(1)_scan_chains.txt || status=1;
+endef
+
 scan-spares-bad:
 	@mkdir -p $(SPARE_DIR)/bad; status=0; \
-	awk '!done && /sg13g2_sdfrbpq/ {done = 1; print "left out: " $$1 > "/dev/stderr"; next} 1' \
-	  build/evb_part/place/spares.tsv > $(SPARE_DIR)/bad/spares_short.tsv; \
-	LEVEL=evb_part DEF=build/evb_part/place/evb_part.def SPARES=$(SPARE_DIR)/bad/spares_short.tsv \
-	  $(DEF_TOOL) flow/check_floorplan.tcl > $(SPARE_DIR)/bad/floorplan_check.log 2>&1 && status=1; \
-	grep -E '^FAIL|passed, .* failed' $(SPARE_DIR)/bad/floorplan_check.log; \
-	python3 signoff/checks/scan_chains.py --top evb_part --netlist build/evb_part/place/evb_part.v \
-	  $(addprefix --cells ,$(CELL_MODELS) $(SRAM_MODEL)) --setup $(SPARE_DIR)/bad/scan_setup.sv \
-	  --spares evb_part=$(SPARE_DIR)/bad/spares_short.tsv > $(SPARE_DIR)/bad/scan_chains.txt 2>&1 && status=1; \
-	grep -E '^FAIL' $(SPARE_DIR)/bad/scan_chains.txt; \
-	if [ $$status = 0 ]; then echo "PASS both scan checks fail on the short spare list"; \
-	else echo "FAIL a scan check passed on the short spare list"; exit 1; fi
+	$(call scan_spares_bad,evb_part,/sg13g2_sdfrbpq/,build/evb_part/place/evb_part.v,) \
+	$(call scan_spares_bad,evb_top,$$6 == "strip",build/evb_top/place/evb_top.v build/evb_part/place/evb_part.v, \
+	  --spares evb_part=build/evb_part/place/spares.tsv) \
+	if [ $$status = 0 ]; then echo "PASS both scan checks fail on each short spare list"; \
+	else echo "FAIL a scan check passed on a short spare list"; exit 1; fi

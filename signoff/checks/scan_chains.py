@@ -12,7 +12,7 @@ CLOCK_GATE = re.compile(r"^sg13g2_slgcp")
 SCAN_DATA = "SCD"
 SCAN_ENABLE = "SCE"
 FLOP_OUTPUTS = (("Q", False), ("Q_N", True))
-FLOP_CELL = re.compile(r"^sg13g2_sdf")
+FLOP_CLOCK = "CLK"
 IDENTIFIER = re.compile(r"^(\\\S+|[A-Za-z_][\w$]*)$")
 KEYWORDS = {"input", "output", "inout", "wire", "reg", "assign", "parameter", "localparam",
             "integer", "genvar", "defparam", "supply0", "supply1", "tri", "logic"}
@@ -408,16 +408,25 @@ class Tracer:
                 return flops, parity, None, path, f"{name} {end} drives nothing"
 
 
-def enable_faults(netlist, module_name, spares):
-    """Scan flops, clock gates and blocks whose scan enable is not the scan_en port."""
+def enable_faults(netlist, module_name, spares, flop_cells, prefix):
+    """Scan flops, clock gates and blocks whose scan enable is not the scan_en port.
+
+    Listed spares are exempt by name, and must have the listed cell; a spare
+    that the list leaves out is a fault.
+    """
     view = netlist.view(module_name)
     faults = []
     counts = defaultdict(int)
     for cell, name, pins in view.module.instances:
         if name in spares:
-            if SCAN_DATA in pins:
+            counts["spare"] += 1
+            if spares[name] != cell:
+                faults.append(f"{module_name}: spare {name} is {cell}, listed as {spares[name]}")
+            elif cell in flop_cells:
                 counts["spare flop"] += 1
             continue
+        if name.lstrip("\\").startswith(prefix):
+            faults.append(f"{module_name}: spare {name} is not in the spare list")
         if cell in netlist.modules:
             pin, kind = "scan_en", "block"
         elif SCAN_DATA in pins:
@@ -497,17 +506,16 @@ def main():
     parser.add_argument("--setup", required=True, help="SystemVerilog file to write")
     parser.add_argument("--spares", action="append", default=[], metavar="MODULE=LIST",
                         help="spare list of a module, whose flops stay out of the chains")
+    parser.add_argument("--spare-prefix", default="spare_")
     args = parser.parse_args()
 
-    # spare flops, by module
+    # spares, by module
     spares = {}
-    spare_flops = {}
     for item in args.spares:
         module, path = item.split("=", 1)
         with open(path) as handle:
             rows = [line.rstrip("\n").split("\t") for line in handle][1:]
-        spares[module] = {row[0] for row in rows}
-        spare_flops[module] = sum(1 for row in rows if FLOP_CELL.match(row[1]))
+        spares[module] = {row[0]: row[1] for row in rows}
 
     modules = {}
     for path in args.netlist:
@@ -523,6 +531,10 @@ def main():
                       if cell not in modules and cell not in library})
     if missing:
         sys.exit(f"scan chains: no model for {', '.join(missing)}")
+    flop_cells = {name for name, model in library.items() if FLOP_CLOCK in model.ports}
+    unknown = sorted({cell for listed in spares.values() for cell in listed.values() if cell not in library})
+    if unknown:
+        sys.exit(f"scan chains: no model for listed spare cells {', '.join(unknown)}")
 
     top = modules[args.top]
     tracer = Tracer(netlist)
@@ -555,11 +567,13 @@ def main():
                          if cell in modules}
     lines.append("")
     for name in sorted(used):
-        counts, enable = enable_faults(netlist, name, spares.get(name, set()))
+        listed_spares = spares.get(name, {})
+        counts, enable = enable_faults(netlist, name, listed_spares, flop_cells, args.spare_prefix)
         faults += enable
-        if counts.get("spare flop", 0) != spare_flops.get(name, 0):
-            faults.append(f"{name}: {counts.get('spare flop', 0)} spare flops found, "
-                          f"{spare_flops.get(name, 0)} listed")
+        listed_flops = sum(1 for cell in listed_spares.values() if cell in flop_cells)
+        if counts.get("spare flop", 0) != listed_flops or counts.get("spare", 0) != len(listed_spares):
+            faults.append(f"{name}: {counts.get('spare', 0)} spares and {counts.get('spare flop', 0)} spare flops "
+                          f"found, {len(listed_spares)} and {listed_flops} listed")
         listed = ", ".join(f"{count} {kind}s" for kind, count in sorted(counts.items()))
         lines.append(f"{name}: scan enable checked on {listed}, {len(enable)} not on scan_en")
     lines.append("")

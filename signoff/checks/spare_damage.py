@@ -1,7 +1,9 @@
-"""Writes a damaged copy of a DEF for the spare report's failure test.
+"""Writes a damaged copy of a DEF for the spare report's failure tests.
 
 The copy loses every cell of the first recorded cluster and has the first
-spare of the second cluster wired onto a net of the design.
+spare of the second cluster wired onto a net of the design. With
+--doubled, it holds a second copy of every cluster instead, on the same
+spots and in a record of its own, so that only the spares' share is wrong.
 """
 
 import argparse
@@ -14,7 +16,10 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--record", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--doubled", metavar="RECORD", help="record to write for the doubled clusters")
     args = parser.parse_args()
+    if args.doubled:
+        return double(args)
 
     clusters = {}
     with open(args.record) as handle:
@@ -53,6 +58,42 @@ def main():
         handle.write(text)
     print(f"spare damage: deleted cluster {names[0]} ({len(deleted)} cells), "
           f"wired {wired}/Y onto {match.group(1)}")
+    return 0
+
+
+def double(args):
+    with open(args.record) as handle:
+        header = next(handle)
+        rows = [line.rstrip("\n").split("\t") for line in handle]
+    with open(args.def_path) as handle:
+        text = handle.read()
+    start = text.index("\nCOMPONENTS ")
+    end = text.index("\nEND COMPONENTS")
+    statements = {}
+    for statement in text[start:end].split(";"):
+        match = re.match(r"\s*-\s+(\S+)", statement)
+        if match:
+            statements[match.group(1).replace("\\", "")] = statement
+    copies = []
+    added = []
+    for row in rows:
+        instance, cluster = row[0], row[2]
+        if instance not in statements:
+            sys.exit(f"spare damage: {instance} is not in the DEF")
+        name = instance.replace(f"_{cluster}_", f"_{cluster}x_", 1)
+        copies.append(statements[instance].replace(instance, name, 1))
+        added.append([name, row[1], cluster + "x"] + row[3:])
+    components = text[start:end]
+    count = int(re.search(r"COMPONENTS (\d+) ;", components).group(1)) + len(copies)
+    components = re.sub(r"COMPONENTS \d+ ;", f"COMPONENTS {count} ;", components, count=1)
+    components = components.rstrip() + "".join(f"{copy.rstrip()} ;" for copy in copies)
+    with open(args.out, "w") as handle:
+        handle.write(text[:start] + components + text[end:])
+    with open(args.doubled, "w") as handle:
+        handle.write(header)
+        for row in rows + added:
+            handle.write("\t".join(row) + "\n")
+    print(f"spare damage: {len(copies)} spares copied into doubled clusters")
     return 0
 
 

@@ -1,10 +1,11 @@
 """Spare cells of one level: kinds, clusters, reach and connections.
 
 Compares the spares that the placement stage recorded with a DEF, checks
-that each cluster holds every kind, that no spare was removed, resized or
-wired into the logic, that every standard cell lies within the bound of a
-complete cluster, and that the synthesized netlist holds no spare. Writes
-the spare list for the hand-off.
+that each cluster holds every kind of its mix, that no spare was removed,
+resized or wired into the logic, that every standard cell lies within the
+bound of a complete cluster, that the spares' area is a share of the other
+standard cells' within the given range, and that the synthesized netlist
+holds no spare. Writes the spare list for the hand-off.
 """
 
 import argparse
@@ -40,6 +41,8 @@ def read_def(path):
     with open(path) as handle:
         text = handle.read()
     units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = [int(value) / units for value in
+           re.search(r"DIEAREA\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", text).groups()]
     components = {}
     for statement in section(text, "COMPONENTS").split(";"):
         match = re.match(r"\s*-\s+(\S+)\s+(\S+)(.*)", statement, re.S)
@@ -62,7 +65,7 @@ def read_def(path):
         nets[name] = connections
         for inst, pin in connections:
             pins[inst].append((pin, name))
-    return components, pins, nets
+    return components, pins, nets, die
 
 
 def main():
@@ -73,22 +76,33 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--netlist", required=True, help="synthesized netlist")
     parser.add_argument("--bound", type=float, required=True, help="um from any cell to a cluster")
-    parser.add_argument("--kinds", required=True, help="cell kinds every cluster must hold, by cell name")
+    parser.add_argument("--kinds", required=True, help="cell kinds every full cluster must hold, by cell name")
+    parser.add_argument("--strip-kinds", default="", help="cell kinds every strip cluster must hold")
+    parser.add_argument("--share", nargs=2, type=float, required=True, metavar=("MIN", "MAX"),
+                        help="bounds of the spare area, percent of the other standard cells")
     parser.add_argument("--prefix", default="spare_")
     parser.add_argument("--list", required=True, help="spare list to write")
     args = parser.parse_args()
 
     faults = []
     sizes = read_sizes(args.lef)
-    components, pins, nets = read_def(args.def_path)
+    components, pins, nets, die = read_def(args.def_path)
 
     # the record
+    # Records of release 1.2 and earlier have no mix column: every cluster
+    # there is full.
     record = {}
+    mix_of = {}
     with open(args.record) as handle:
         next(handle)
         for line in handle:
-            instance, cell, cluster, x, y = line.split("\t")
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) not in (5, 6):
+                faults.append(f"record line not understood: {line.strip()}")
+                continue
+            instance, cell, cluster = fields[:3]
             record[instance] = (cell, cluster)
+            mix_of[cluster] = fields[5] if len(fields) == 6 else "full"
     if not record:
         faults.append("the placement stage recorded no spare")
 
@@ -117,7 +131,8 @@ def main():
         faults.append(f"{len(connected)} spare pins wired into the design: {'; '.join(sorted(connected)[:5])}")
 
     # clusters
-    kinds = re.split(r"[,\s]+", args.kinds.strip())
+    kinds = {"full": re.split(r"[,\s]+", args.kinds.strip()),
+             "strip": re.split(r"[,\s]+", args.strip_kinds.strip()) if args.strip_kinds.strip() else []}
     clusters = defaultdict(list)
     for name, (cell, cluster) in record.items():
         if name in components and components[name][1] is not None:
@@ -125,7 +140,11 @@ def main():
     complete = {}
     for cluster, members in sorted(clusters.items()):
         cells = Counter(cell for _, cell, _ in members)
-        missing = [kind for kind in kinds if not cells.get(kind)]
+        mix = mix_of.get(cluster, "full")
+        if not kinds.get(mix):
+            faults.append(f"cluster {cluster} has mix {mix}, whose kinds were not given")
+            continue
+        missing = [kind for kind in kinds[mix] if not cells.get(kind)]
         if missing:
             faults.append(f"cluster {cluster} lacks {' '.join(missing)}")
             continue
@@ -176,6 +195,10 @@ def main():
             worst, worst_cell = best, name
     if worst > args.bound:
         faults.append(f"{worst_cell} lies {worst:.1f} um from the nearest complete cluster, bound {args.bound:.0f}")
+    share = 100.0 * spare_area / area if area else math.inf
+    if not args.share[0] <= share <= args.share[1]:
+        faults.append(f"spare area is {share:.2f}% of the other standard cells, outside "
+                      f"{args.share[0]:g} to {args.share[1]:g}%")
 
     # synthesized netlist
     with open(args.netlist) as handle:
@@ -189,27 +212,46 @@ def main():
           f"{len(complete)} complete")
     for cell, count in sorted(by_kind.items()):
         print(f"  {cell:<24}{count:>5}")
-    share = 100.0 * spare_area / area if area else 0.0
-    print(f"spare area {spare_area:.0f} um2, {share:.2f}% of {area:.0f} um2 of other standard cells")
+    print(f"spare area {spare_area:.0f} um2, {share:.2f}% of {area:.0f} um2 of other standard cells, "
+          f"bounds {args.share[0]:g} to {args.share[1]:g}%")
     print(f"largest distance from any of {checked} standard cells to a complete cluster: "
           f"{worst:.1f} um ({worst_cell}), bound {args.bound:.0f} um")
     if beyond:
         print(f"{sum(beyond.values())} cells beyond {args.bound:.0f} um, by name: "
               + ", ".join(f"{prefix} {count}" for prefix, count in beyond.most_common(8)))
     print(f"synthesized netlist: {len(in_netlist)} spares")
-    print("cluster  x_um      y_um      cells")
+    print("cluster  x_um      y_um      cells  mix")
     for cluster, members in sorted(clusters.items()):
         xs = [place[0] for _, _, place in members]
         ys = [place[1] for _, _, place in members]
-        print(f"{cluster:<9}{min(xs):<10.2f}{min(ys):<10.2f}{len(members)}")
+        print(f"{cluster:<9}{min(xs):<10.2f}{min(ys):<10.2f}{len(members):<7}{mix_of.get(cluster, 'full')}")
+
+    # strip clusters along each die edge, with the gaps between neighbours
+    sides = defaultdict(list)
+    for cluster, centres in complete.items():
+        if mix_of.get(cluster) != "strip":
+            continue
+        x = sum(cx for cx, _ in centres) / len(centres)
+        y = sum(cy for _, cy in centres) / len(centres)
+        edges = {"west": x - die[0], "east": die[2] - x, "south": y - die[1], "north": die[3] - y}
+        side = min(edges, key=edges.get)
+        sides[side].append((y if side in ("west", "east") else x, cluster))
+    for side in ("west", "east", "south", "north"):
+        if not sides[side]:
+            continue
+        along = sorted(sides[side])
+        gaps = [f"{after[0] - before[0]:.1f}" for before, after in zip(along, along[1:])]
+        print(f"strip clusters, {side} edge: {len(along)} at "
+              + " ".join(f"{cluster}@{position:.1f}" for position, cluster in along)
+              + (f"; gaps {' '.join(gaps)} um" if gaps else ""))
 
     with open(args.list, "w") as handle:
-        handle.write("instance\tcell\tcluster\tx_um\ty_um\n")
+        handle.write("instance\tcell\tcluster\tx_um\ty_um\tmix\n")
         for name in sorted(record):
             cell, cluster = record[name]
             place = components.get(name, (None, None))[1]
             where = f"{place[0]:.2f}\t{place[1]:.2f}" if place else "-\t-"
-            handle.write(f"{name}\t{cell}\t{cluster}\t{where}\n")
+            handle.write(f"{name}\t{cell}\t{cluster}\t{where}\t{mix_of.get(cluster, 'full')}\n")
 
     for fault in faults:
         print(f"FAIL {fault}")
