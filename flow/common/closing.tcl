@@ -32,7 +32,7 @@ proc read_corner_libraries {corners} {
       read_liberty [corner_library $lib [lindex $corners 0]]
     }
   }
-  source $::platform/setRC.tcl
+  read_wire_rc
 }
 
 # INPUT_DB, where set, names the database to read in place of PATH.odb.

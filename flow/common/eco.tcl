@@ -11,7 +11,7 @@ proc read_eco_libraries {corners} {
       dict lappend files $corner $file
     }
   }
-  source $::platform/setRC.tcl
+  read_wire_rc
   return $files
 }
 

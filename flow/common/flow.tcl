@@ -20,7 +20,25 @@ proc read_timing_libraries {} {
   foreach lib $::slow_libs {
     read_liberty $lib
   }
+  read_wire_rc
+}
+
+# wire and via RC
+# The platform's RC file sets 2 ohm a cut on Via1 to Via4, a tenth of the
+# kit's LEF and of sign-off's extraction, and the layout database keeps it.
+# The cut layers get the LEF's values back after that file.
+proc read_wire_rc {} {
+  set tech [ord::get_db_tech]
+  set cuts {}
+  foreach layer [$tech getLayers] {
+    if {[$layer getType] eq "CUT"} {
+      dict set cuts [$layer getName] [$layer getResistance]
+    }
+  }
   source $::platform/setRC.tcl
+  dict for {name resistance} $cuts {
+    [$tech findLayer $name] setResistance $resistance
+  }
 }
 
 proc open_stage {path} {
