@@ -19,11 +19,20 @@ define_eco_scenes [lmap sdc $sdc_files {sdc_mode $sdc}] [read_eco_libraries [dic
 read_extracted_parasitics $eco_dir/$design $rc_spread $corner_rc
 read_mode_constraints $sdc_files
 
+# hold margin
+# Flat timing counts the top's port delays from the mean clock arrival over
+# both levels, which lies before the top's own, and found 0.04 ns less hold
+# slack at scan_in[17] than this ECO sees (r28). Hold is repaired up to this
+# margin even where no endpoint fails.
+set hold_margin 0.08
+
 set before [timing_survey]
 print_survey "Before the ECO" $before
 set cells_before [placement_snapshot]
 set connections [connection_snapshot]
-set changed [expr {[violation_total $before] > 0}]
+set worst_hold [tcl::mathfunc::min {*}[lmap {scene checks} [dict get $before scene] {dict get $checks hold}]]
+set short_hold [expr {$worst_hold < $hold_margin}]
+set changed [expr {[violation_total $before] > 0 || $short_hold}]
 set rerouted {}
 
 if {$changed} {
@@ -40,8 +49,8 @@ if {$changed} {
   if {[dict get $violations setup] > 0} {
     repair_timing -setup -setup_margin 0.02 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
   }
-  if {[sta::endpoint_violation_count min] > 0} {
-    repair_timing -hold -hold_margin 0.03
+  if {[sta::endpoint_violation_count min] > 0 || $short_hold} {
+    repair_timing -hold -hold_margin $hold_margin
     mend_hold_leftovers sg13g2_dlygate4sd1_1 3
   }
   global_connect
