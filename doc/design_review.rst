@@ -263,3 +263,82 @@ cells) holds the fixes.
        RTL and synthesized netlists stay those of 1.1.
      - ``make spare-report`` finds no spare in the synthesized netlists, and
        ``equiv-base-part`` and ``equiv-base-top`` pass; run r26
+
+Release 1.3 plan review
+-----------------------
+
+The plan for release 1.3 (spares in the top's edge strips, the partition's
+clock tree after the spares, the hand-off hold margin, the release run) was
+read in the same way. Its five findings are numbered T1 to T5 within this
+table. :doc:`plan` (Spare cells) and :doc:`release` hold the fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix in the plan
+     - Covered by
+   * - T1
+     - A strip cluster takes four rows of 12.96 um and spreads about 11 um
+       along the strip. With clusters 298 um apart, a link input buffer
+       midway lies about 155 um from either cluster's farthest cell, since
+       the report measures to the farthest cell of the nearest complete
+       cluster.
+     - high
+     - The spacing follows the report's own measure. Strip clusters take
+       two rows, and a strip reach of 142 um along the strip, with the
+       cluster's extent and the 10 um point pitch added, gives at most
+       149.4 um. The west and east strips get sites 280 um apart.
+     - ``make spare-report`` on the 1.3 layouts, largest distance and the
+       gaps between neighbouring strip clusters; run r28
+   * - T2
+     - Twelve to fourteen strip clusters of the full mix (about 180 um2
+       each) take the top's spare area from 2.94% to about 3.7 to 3.8%,
+       and the report prints the share but never fails on it.
+     - high
+     - The plan budgets the top's spares before building: strip clusters
+       of seven cells (59.9 um2), full clusters only where no strip
+       cluster reaches, the total shown under 3%. The report fails on a
+       share outside 1 to 3% at either level.
+     - ``make spare-report-bad`` (every cluster doubled: 3.95%, fails on
+       the share alone); ``make spare-report`` on the 1.3 layouts; run r28
+   * - T3
+     - A strip flop without scan fails the floorplan check's swap item,
+       which reads no spare list, and both spare-flop counts see only cells
+       with a scan data pin, so a top list short of one strip spare still
+       counts 43 of 43.
+     - high
+     - Both scan checks exempt the listed spares by name and with the
+       listed cell, count listed flops by that cell, and fail on a spare
+       that the list leaves out. The strip clusters hold no flop, so no
+       spare flop stays out of the chains for want of a scan input.
+     - ``make floorplan-check`` and ``make check-scan`` on the 1.3
+       layouts; ``make scan-spares-bad`` with the top's list short of one
+       strip spare (both fail); run r28
+   * - T4
+     - Idle and workload power were 7.19 and 49.82 mW in 1.1 (14.4%) and
+       7.48 and 55.45 mW in 1.2 (13.5%). A fix that brings the workload
+       back to 49.82 mW but leaves the idle at 7.48 mW gives 15.01%, and
+       runs up to the clock tree cannot show it.
+     - medium
+     - An idle goal of at most 7.41 mW beside the workload goal. Every
+       attempt judged against the goals is carried through routing with
+       the idle check in its record.
+     - ``make check-idle-power`` in each attempt's record and in the
+       release run; run r28
+   * - T5
+     - The record check holds the main figures within 2% of
+       ``runs/signoff.csv``. The release commit would hold 1.2's record
+       (partition power 8.84 mW) while the plan aims at 7.80 mW, so the
+       bars from a checkout of the release commit fail, as the first top
+       bars of r26 did.
+     - medium
+     - A release commit with the layout inputs and the checksums, and a
+       record commit on top of it that adds only records, with the
+       release's own ``--record`` output. The bars and the hand-off run
+       from the record commit on the same build after the rebuild check
+       passes there.
+     - the release run of 1.3 (not yet run)

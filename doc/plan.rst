@@ -1105,6 +1105,41 @@ partition and +0.061 ns in the top) or an antenna rule broken by a new long
 net. The delay cell is the slowest of the kit's three. A cluster is 194.1
 um2 and is placed in three rows of about 17 um.
 
+Strip clusters
+~~~~~~~~~~~~~~
+
+The top's ring, between the core's edge and the partitions' halos, holds
+the port buffers and the repair buffers of nets that run along the die
+edge. Its west and east strips are 27 sites (12.96 um) wide, too narrow for
+a full cluster, so from release 1.3 the ring takes strip clusters of seven
+cells in two rows of at most 27 sites:
+
+======================== ===== ============================================
+Cell                     Count Use
+======================== ===== ============================================
+``sg13g2_inv_2``         1     a port's polarity, or a small buffer
+``sg13g2_buf_2``         1     a buffer for a rerouted link or output net
+``sg13g2_nand2_1``       1     gating a link or output with a control net
+``sg13g2_nor2_1``        1     gating, with the other polarity
+``sg13g2_dlygate4sd3_1`` 1     hold repair at a port
+``sg13g2_antennanp``     1     antenna repair of a new long net
+``sg13g2_tielo``         1     ties the seven inputs
+======================== ===== ============================================
+
+A fix on a link input or an output in the ring re-drives, inverts, gates or
+delays a port's path, and these cells cover that. Swapping or looping back
+two links needs new wires only. The strip cluster holds no flop. The top's
+tree runs from the clock pin down the north channel to the spine, and apart
+from its root buffer at the pin no clock net lies in the ring, so a fix
+that took a flop there would have to route a clock branch of up to 800 um
+from the spine, far beyond the tree's skew budget. A fix that needs a register on a port path takes the scan
+flop of the nearest full cluster in the spine, or one of the partition's
+own spares, which lie within 150 um of every partition register, the link
+receivers included. A strip cluster is 59.9 um2 (15.84 um of row). The
+selection cells of the full mix (AOI, OAI, XNOR, MUX2) are left out, since
+the ring holds no logic of that kind and they would take the top's spare
+area past its 3% bound (see Amount and spread).
+
 Amount and spread
 ~~~~~~~~~~~~~~~~~
 
@@ -1122,25 +1157,50 @@ and three among the head buffers and the merge tree. The top has one, in
 the spine.
 
 In the partition the covered area is the whole core outside the SRAMs and
-their halos. In the top it is the spine and the south channel between the
-partition columns, plus every cell that global placement put elsewhere and
-that a cluster can reach. The north channel is left out, since the clock
-tree stage keeps cells out of it. The strips between the die edge and the
-partitions' halos along the west and east edges are 13 um wide, narrower
-than the spare flop (16.8 um), so no cluster fits there. They hold the link
-ports' input buffers and a few repair buffers, which stay beyond the bound.
+their halos. In the top the full clusters cover the spine and the south
+channel between the partition columns. The north channel is left out,
+since the clock tree stage keeps cells out of it.
 
-The strips' rows are 27 sites wide (12.96 um, from the top's final DEF).
-The kit's flop with the same asynchronous reset but no scan input
-(``dfrbpq_1``) is exactly 12.96 um wide, and the other thirteen cells of a
-cluster take 34.56 um of row, so a strip cluster of that flop would take
-four free rows of a strip. About seven such clusters along each strip
-(clusters at most 298 um apart, for a 150 um reach across a 13 um strip)
-would bring the 592 cells within the bound. Their flop could not join a
-scan chain without a multiplexer built from the cluster's own gates, so
-a fix that takes it would leave one flop unscanned. This is not built in
-release 1.2: it changes the top's layout, and with it every run of the
-release. The top's reach stays open with the figure of run r26.
+The top's ring is cut into six strips: the west and east strips beside
+each row of partitions (839 um long) and the south and north strips
+between the partitions' outer edges (2,980 um). Strip clusters are placed
+first, spaced evenly along each strip. The spare report measures from a
+cell to the farthest cell of the nearest complete cluster. A strip
+cluster's cells lie within 6 um of its site across the strip and 2 um
+along it, and a cell across the 13 um strip adds up to 12.5 um. A cell
+between two sites can also lie 5 um past the last point that the nearer
+site reaches, because the points are 10 um apart. A strip reach of 142 um
+along the strip then gives at most 149.4 um, so a strip of length L takes
+L / 284 clusters rounded up: three in each west and east strip (sites 280
+um apart) and eleven in each south and north strip (about 271 um apart).
+Release 1.2 had no cluster in the west and east strips, and 592 cells
+there lay up to 828.5 um from one (run r26).
+
+The full clusters' lattice then serves only the points that no strip
+cluster reaches, and a lattice point outside the covered area snaps to a
+strip cluster's spot, never to a full cluster's. Of the 43 clusters of 1.2,
+ten were full clusters in the south and north strips, put there for the
+port cells of the first placement, and three were added for single points
+in the south strip and at the spine's two ends; in 1.3 the strips' own
+clusters take all of them.
+
+The budget of the top's spares, from the first top layout of release 1.3
+(run r28) with the other standard cells at 285,574 um2 (3% is 8,567 um2):
+
+=========================================== ======== ============ ==========
+Clusters                                    Count    Area (um2)   Share
+=========================================== ======== ============ ==========
+full clusters, spine and south channel      30       5,824        2.04%
+strip clusters, west and east strips        12       719          0.25%
+strip clusters, south and north strips      22       1,318        0.46%
+strip clusters at lattice points in the     4        240          0.08%
+ring
+total                                       68       8,099        2.84%
+=========================================== ======== ============ ==========
+
+The strip clusters of the full mix less its flop (130.6 um2 each) would
+have taken the total to 3.8%, and those of the full mix to 4.1%, so the
+ring's clusters hold the seven cells above.
 
 Each cluster's cells are locked when they are placed. The legalizer, the
 partition's incremental placement after its regions are removed, the tree
@@ -1172,9 +1232,13 @@ Scan
 ~~~~
 
 The spare flops stay out of the chains. The floorplan check and ``make
-check-scan`` exempt exactly the flops that the spare list names (the
+check-scan`` exempt exactly the spares that the spare list names (the
 placement's record at the placed DEF, ``make spare-report``'s list at the
-final netlist) and fail if the counts differ. A spare flop that a fix uses
+final netlist), by instance name and with the cell that the list gives.
+They count the listed flops by that cell, scan flop or not, and fail if a
+spare is missing, has another cell or is not listed. The floorplan check's
+swap item exempts the listed spares by name, so a plain spare flop would
+pass it; release 1.3 has none, since the strip clusters hold no flop. A spare flop that a fix uses
 joins the chain that is shortest at that time, between its last flop and its
 scan output buffer, with its scan enable taken from the nearest scan enable
 buffer. The chains differ by one flop at most, so a fix with several flops
@@ -1185,13 +1249,19 @@ Checks
 
 ``make spare-report`` (part of ``make signoff``) reads each level's final
 DEF against the placement's record. It lists the spares by cell and cluster
-with their locations, checks that each cluster holds every kind, that no
-spare was removed, resized or wired into the design, that the synthesized
-netlist holds none, and gives the largest distance from any standard cell
-to the farthest cell of its nearest complete cluster against the bound of
-150 um. ``make spare-report-bad`` runs it on a copy of the partition's DEF
-with one cluster deleted and one spare output wired onto a design net, and
-passes only if the report fails.
+with their locations and mix, checks that each cluster holds every kind of
+its mix (full or strip), that no spare was removed, resized or wired into
+the design, that the synthesized netlist holds none, and that the spare
+area is 1 to 3% of the level's other standard cells. It gives the largest
+distance from any standard cell, ring and strips included, to the farthest
+cell of its nearest complete cluster against the bound of 150 um, and lists
+the strip clusters along each die edge with the gaps between neighbours.
+``make spare-report-bad`` runs it on two copies of the partition's DEF, one
+with a cluster deleted and a spare output wired onto a design net, one with
+every cluster doubled (3.95%), and passes only if the report fails on each
+for its own fault. ``make scan-spares-bad`` runs both scan checks with the
+partition's list short of one spare flop and with the top's list short of
+one strip spare, and passes only if all four fail.
 
 Cost
 ~~~~
