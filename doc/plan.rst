@@ -1202,13 +1202,17 @@ The strip clusters of the full mix less its flop (130.6 um2 each) would
 have taken the total to 3.8%, and those of the full mix to 4.1%, so the
 ring's clusters hold the seven cells above.
 
-Each cluster's cells are locked when they are placed. The legalizer, the
-partition's incremental placement after its regions are removed, the tree
-and every repair then move the logic around them, so a cluster stays
-within its three rows. The top frees its clusters before the clock tree:
-locked in the spine, they kept the tree's buffers off their spots, and
+Each cluster's cells are locked when they are placed. The legalizer and
+every repair then move the logic around them, so a cluster stays within its
+three rows. The partition's tree stage takes its clusters out while the
+cells spread after the regions are removed, and puts them back on their
+own spots before legalization. Left locked in that spreading, they sent
+the partition's tree builder into skew on purpose, at a third more tree
+buffers (run r28). Both levels free their clusters for the clock tree.
+Locked in the spine, they kept the top's tree buffers off their spots, and
 flat timing put the top's registers 0.36 ns behind the partitions' (port
-register skew 0.604 ns). Freed, they move a few microns at most.
+register skew 0.604 ns). Freed, they move a few microns along their rows at
+most. The partition locks its clusters again once its tree stands.
 
 Tie-off and clock
 ~~~~~~~~~~~~~~~~~
@@ -1296,7 +1300,8 @@ Shares are of the level's other standard cells, fill left out. Beyond the
 spares themselves, the layouts changed as any new placement does. The
 partition's tree came out 0.1 to 0.2 ns longer, which raised the workload
 power from 49.82 to 55.45 mW and the flat port-register skew from 0.169 to
-0.428 ns (r26).
+0.428 ns (r26). The clusters' part in the partition's incremental placement
+caused it, and without it the workload power is 48.49 mW (r28).
 
 Rebuilding the layouts
 ~~~~~~~~~~~~~~~~~~~~~~

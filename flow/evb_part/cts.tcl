@@ -6,12 +6,55 @@ open_stage_corners $build_dir/place/$design
 read_constraints $sdc_files
 set_routing_layers -signal $signal_layers
 
+# spares aside
+# The spare clusters sit out the spreading below and go back to their own
+# spots before legalization. Locked in it, they sent the tree builder into
+# skew on purpose, at a third more tree buffers.
+set block [ord::get_db_block]
+set spares {}
+foreach inst [$block getInsts] {
+  if {![is_spare $inst]} {
+    continue
+  }
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
+      lappend pins [[$iterm getMTerm] getName] [$net getName]
+      $net setDoNotTouch 0
+    }
+  }
+  lappend spares [list [$inst getName] [[$inst getMaster] getName] [$inst getLocation] \
+    [$inst getOrient] [$inst isDoNotTouch] $pins]
+  $inst setDoNotTouch 0
+  odb::dbInst_destroy $inst
+}
+
 # placement without the regions
 # The fences had packed everything else into the middle third of the core,
 # whose wires then overflowed the global route. The cells spread from where
 # they stand.
 remove_placement_regions
 global_placement -incremental -routability_driven -density $place_density
+
+# spares back
+set tie_nets {}
+foreach spare $spares {
+  lassign $spare name master location orient dont_touch pins
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $inst setOrient $orient
+  $inst setLocation {*}$location
+  $inst setPlacementStatus LOCKED
+  foreach {pin net} $pins {
+    [$inst findITerm $pin] connect [$block findNet $net]
+    lappend tie_nets $net
+  }
+  $inst setDoNotTouch $dont_touch
+}
+foreach net [lsort -unique $tie_nets] {
+  [$block findNet $net] setDoNotTouch 1
+}
+global_connect
 detailed_placement
 
 # port buffers
@@ -39,6 +82,17 @@ detailed_placement
 # register tree once it stands.
 set sram_clock_pins [detach_clock_pins $sram_master {A_CLK B_CLK}]
 
+# spares free for the tree
+# Locked, the clusters kept the tree's buffers off their spots, as at the
+# top, and the trunk below the core gate came out a quarter larger. Free,
+# they move a few microns along their rows and are locked again once the
+# tree stands.
+foreach inst [$block getInsts] {
+  if {[is_spare $inst]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
 # tree
 # The kit's fanout limit of 8 holds on clock nets too. Leaves take seven
 # registers, so that each has room for an SRAM pin. CTS_ARGS bounds the
@@ -47,6 +101,11 @@ set fanout_limit 8
 build_gated_clock_tree clk [list -sink_clustering_size [expr {$fanout_limit - 1}] \
   {*}[env_or CTS_ARGS ""]]
 attach_clock_pins $sram_clock_pins $fanout_limit
+foreach inst [$block getInsts] {
+  if {[is_spare $inst]} {
+    $inst setPlacementStatus LOCKED
+  }
+}
 report_cts -out_file $build_dir/cts/tree.rpt
 save_stage $build_dir/cts/1_tree
 
