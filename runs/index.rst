@@ -53,6 +53,8 @@ Run                            Level    Stage        WNS (ns) TNS (ns) Hold (ns)
 :doc:`r25_release_1_1`         evb_top  sign-off     +0.431   0        +0.061    0        0   281,816
 :doc:`r26_release_1_2`         evb_part sign-off     +0.331   0        +0.076    0        0   491,468
 :doc:`r26_release_1_2`         evb_top  sign-off     +0.439   0        +0.069    0        0   292,091
+:doc:`r28_release_1_3_layouts` evb_part GDS          +0.437   0        +0.066    0        0   479,118
+:doc:`r28_release_1_3_layouts` evb_top  GDS          +0.477   0        +0.095    0        0   291,771
 ============================== ======== ============ ======== ======== ========= ======== === ======================
 
 .. toctree::
@@ -85,3 +87,4 @@ Run                            Level    Stage        WNS (ns) TNS (ns) Hold (ns)
    r25_release_1_1
    r26_release_1_2
    r27_bench_candidate
+   r28_release_1_3_layouts
