@@ -1,6 +1,34 @@
 Release notes
 =============
 
+Release 1.3 (in preparation)
+----------------------------
+
+Release 1.3 is not yet signed off. Its candidate layouts (run r28,
+:doc:`../runs/r28_release_1_3_layouts`) keep the RTL, testbench outcome,
+function, outlines, pins and targets of 1.1 and 1.2 and change base
+layers, so 1.3 is a new base release with new checksums:
+
+* strip clusters of spare cells (an inverter, a buffer, NAND2, NOR2, a
+  delay cell, an antenna diode and a tie cell, no flop) along all four
+  edge strips of the top, so that every standard cell of the top lies
+  within 150 um of a complete cluster (140.4 um, against 828.5 um in 1.2),
+  at 2.86% of the top's other cells;
+* the partition's tree stage takes its clusters out of the incremental
+  placement and frees them for the tree, which brings the tree back to
+  1.1's size (sign-off power 7.18 mW, against 8.84 in 1.2 and 7.57 in 1.1;
+  workload power 48.19 mW, idle 6.71 mW);
+* the layout database keeps the kit LEF's via resistance, and the top's
+  ECO repairs hold up to 0.08 ns, so the hand-off's flat hold at the fast
+  corner is +0.044 ns (+0.003 ns in 1.2);
+* the bench in ``tb/`` is run r27's candidate.
+
+The spares' cost against 1.1 in r28: spare area 9,513 um2 in the partition
+(2.03%) and 8,099 um2 at the top (2.86%); workload power 48.19 mW against
+1.1's 49.82 mW, idle power 6.71 against 7.19 mW. Still open: the flat port
+register skew at the slow corner, 0.315 ns against the release's 0.25 ns,
+and the release run itself.
+
 Release 1.2
 -----------
 
@@ -225,7 +253,7 @@ Known weaknesses
   repository (r24).
 
 Rebuilding releases 1.0, 1.1 and 1.2
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each release rebuilds from a checkout of its commit with an empty build
 folder, for example in a worktree of its own. Release 1.0 is commit
@@ -246,8 +274,16 @@ Release 1.1 is commit 0a9b0e6 (run r25)::
     signoff run signoff/evb_top.toml --release -j 4 --out build/signoff_release/evb_top
 
 Release 1.2 is commit fc2275b's layouts (run r26); 2d7baec and later
-commits with the same layout inputs rebuild them byte for byte. The
-partition's sign-off runs on one core::
+commits with the same layout inputs rebuild them byte for byte, to these
+checksums (router 0.25.0, four threads; GDS writer KLayout 0.30.12), which
+``flow/layout_checksums.txt`` held up to release 1.3's candidate::
+
+    3c446e5a37891ea0dff079350313a390  build/evb_part/final/evb_part.def
+    43997c8d015d06610b478b79334d1d49  build/evb_part/final/evb_part.gds
+    1c25d1a50f30d7e1654fa9f19705f66a  build/evb_top/final/evb_top.def
+    9897d345821b52f8ceda6dd555caae9e  build/evb_top/final/evb_top.gds
+
+The partition's sign-off runs on one core::
 
     git worktree add ../agusan-evb-1.2 2d7baec
     cd ../agusan-evb-1.2
