@@ -339,3 +339,12 @@ whole run's report (above). The seed draws of the tree stage are one
 stage's; the skew figures vary with the placement by about as much as the
 margin under the 0.25 ns goal. The cause given for the slow-corner skew
 over all registers is read from the extraction and not tested.
+
+CI
+--
+
+``.ci/run`` on a clean clone of commit 18e51cc with an empty HOME exited 0
+after 853 s of ``make ci``::
+
+    ci: make ci exit 0 after 853 s
+    ci: 1 passed, 0 failed
