@@ -254,7 +254,9 @@ Folder            Contents
 
 Every SPEF comes from one nominal extraction per level, with the capacitance
 scaled by 1.12 at the slow corner and 0.88 at the fast one (the typical
-corner unscaled), as in flat timing. The flat netlist takes ``evb_top/evb_top_CORNER.spef`` at the top
+corner unscaled), as in flat timing. Each corner's Liberty view of either
+level is written on that level's SPEF of the same corner, and the top's view
+on the partition's view of that corner. The flat netlist takes ``evb_top/evb_top_CORNER.spef`` at the top
 and ``evb_part/evb_part_CORNER.spef`` once for each copy:
 
 .. code-block:: tcl

@@ -152,12 +152,22 @@ $(eval $(call stage,evb_part,final/evb_part,flow/evb_part/finish.tcl,\
   $(PART)/final/evb_part.odb $(PART)/final/evb_part.def $(PART)/final/evb_part.v $(PART)/final/evb_part.spef))
 $(eval $(call gds,evb_part,$(PART)/final/evb_part.def,$(PART)/final/evb_part.gds))
 
+# Each corner's parasitics: the nominal extraction with the capacitance
+# scaled for the corner, as for the hand-off SPEF and flat timing.
+# $(1) level
+define corner_spef
+build/$(1)/final/$(1)_%.spef: build/$(1)/final/$(1).spef flow/common/corner_spef.py
+	@python3 flow/common/corner_spef.py --corner $$* --spef $$< --out $$@
+endef
+$(foreach level,evb_part evb_top,$(eval $(call corner_spef,$(level))))
+
 # Each view is written in a session of its own, so that no corner's
-# libraries leak into another's.
-PART_VIEW_INPUTS := flow/common/closing.tcl $(PART)/final/evb_part.odb $(PART)/final/evb_part.spef $(PART_SDC)
+# libraries leak into another's, and on its own corner's parasitics.
+PART_VIEW_INPUTS := flow/common/closing.tcl $(PART)/final/evb_part.odb $(PART_SDC)
 $(eval $(call stage,evb_part,views/lef,flow/common/views.tcl,$(PART_VIEW_INPUTS),\
   $(PART_ENV) LEVEL=evb_part VIEW=lef,$(PART)/views/evb_part.lef))
-$(foreach corner,slow typ fast,$(eval $(call stage,evb_part,views/$(corner),flow/common/views.tcl,$(PART_VIEW_INPUTS),\
+$(foreach corner,slow typ fast,$(eval $(call stage,evb_part,views/$(corner),flow/common/views.tcl,\
+  $(PART_VIEW_INPUTS) $(PART)/final/evb_part_$(corner).spef,\
   $(PART_ENV) LEVEL=evb_part VIEW=$(corner),$(PART)/views/evb_part_$(corner).lib)))
 
 # top
@@ -185,10 +195,11 @@ $(eval $(call gds,evb_top,$(TOP)/final/evb_top.def,$(TOP)/final/evb_top.gds,\
 # The block's own views for chip integration, one session a view as for the
 # partition
 TOP_ROUTED_VIEWS := $(TOP)/views/evb_top.lef $(foreach corner,slow typ fast,$(TOP)/views/evb_top_$(corner).lib)
-TOP_VIEW_INPUTS := flow/common/closing.tcl $(TOP)/final/evb_top.odb $(TOP)/final/evb_top.spef $(TOP_SDC) $(ROUTED_VIEWS)
+TOP_VIEW_INPUTS := flow/common/closing.tcl $(TOP)/final/evb_top.odb $(TOP_SDC) $(ROUTED_VIEWS)
 $(eval $(call stage,evb_top,views/lef,flow/common/views.tcl,$(TOP_VIEW_INPUTS),\
   $(TOP_ROUTED_ENV) LEVEL=evb_top VIEW=lef,$(TOP)/views/evb_top.lef))
-$(foreach corner,slow typ fast,$(eval $(call stage,evb_top,views/$(corner),flow/common/views.tcl,$(TOP_VIEW_INPUTS),\
+$(foreach corner,slow typ fast,$(eval $(call stage,evb_top,views/$(corner),flow/common/views.tcl,\
+  $(TOP_VIEW_INPUTS) $(TOP)/final/evb_top_$(corner).spef,\
   $(TOP_ROUTED_ENV) LEVEL=evb_top VIEW=$(corner),$(TOP)/views/evb_top_$(corner).lib)))
 
 # ECO demonstration
