@@ -266,3 +266,31 @@ layout-rebuild-check: layout-part layout-top
 	else \
 	  echo "FAIL layouts differ from $(LAYOUT_CHECKSUMS)"; exit 1; \
 	fi
+
+# Each level's slow and fast views beside timing of the routed level on the
+# nominal extraction and on the corner's own parasitics: clock insertion
+# and one clock-to-output arc (flow/common/view_probe.py). The ports' load
+# is that of the port constraints.
+VIEW_PROBE := build/view_probe
+VIEW_PROBE_LOAD := 0.020
+VIEW_PROBE_PORT_evb_part := strm_valid
+VIEW_PROBE_PORT_evb_top := out_valid
+VIEW_PROBE_ENV_evb_part = $(PART_ENV)
+VIEW_PROBE_ENV_evb_top = $(TOP_ROUTED_ENV)
+.PHONY: view-probe
+# $(1) level, $(2) corner
+define view_probe
+$(VIEW_PROBE)/$(1)_$(2).txt: build/$(1)/views/$(1)_$(2).lib build/$(1)/final/$(1).spef build/$(1)/final/$(1)_$(2).spef \
+  flow/common/view_probe.tcl flow/common/view_probe.py
+	@mkdir -p $$(@D)
+	@for spef in build/$(1)/final/$(1).spef build/$(1)/final/$(1)_$(2).spef; do \
+	  $(VIEW_PROBE_ENV_$(1)) LEVEL=$(1) VIEW=$(2) SPEF=$$$$spef PORT=$(VIEW_PROBE_PORT_$(1)) \
+	    $(PNR) flow/common/view_probe.tcl > $$$$(echo $$@ | sed 's/\.txt$$$$//')_$$$$(basename $$$$spef .spef).log 2>&1 \
+	    || { tail -20 $$$$(echo $$@ | sed 's/\.txt$$$$//')_$$$$(basename $$$$spef .spef).log; exit 1; }; \
+	done
+	@python3 flow/common/view_probe.py --level $(1) --corner $(2) --port $(VIEW_PROBE_PORT_$(1)) --load $(VIEW_PROBE_LOAD) \
+	  --view $$< --probe $(VIEW_PROBE)/$(1)_$(2)_$(1).log --probe $(VIEW_PROBE)/$(1)_$(2)_$(1)_$(2).log > $$@
+	@cat $$@
+endef
+$(foreach level,evb_part evb_top,$(foreach corner,slow fast,$(eval $(call view_probe,$(level),$(corner)))))
+view-probe: $(foreach level,evb_part evb_top,$(foreach corner,slow fast,$(VIEW_PROBE)/$(level)_$(corner).txt))
