@@ -103,8 +103,9 @@ previous hit also failed, the hit is discarded and counted as a CRC error,
 and the link hunts again, starting a fresh group with the next data word.
 
 A disabled link ignores its input, K words included, and a partial hit is
-discarded without a count. After an enable, the first data word counts as
-following a K word only if that K word came while the link was enabled.
+discarded without a count. After reset or an enable, the first data word
+counts as following a K word only if that K word came after the reset or
+enable, while the link was enabled.
 
 Merge order
 ~~~~~~~~~~~
@@ -119,7 +120,10 @@ holds the merge from the cycle after it delivers its first item (a hit or a
 timeout event, good or CRC-flagged) following reset or an enable, until it is
 disabled. A link that is disabled, by configuration or as silent, or that has
 delivered nothing since its enable, does not hold the merge, so its first
-items after reset or an enable can be late.
+items after reset or an enable can be late: any item of such a link that is
+older than an item which entered the merge tree before the link held the
+merge, since items that entered the tree while the link did not yet hold the
+merge stay ahead of its items in the node buffers.
 
 Every link must carry a timeout event at least once every 262,144 bins (a
 quarter wrap, about 1,783 cycles at 136 MHz). The design keeps every item
@@ -146,7 +150,11 @@ and takes the lower local link on a tie.
 Full queues
 ~~~~~~~~~~~
 
-A delivered hit that finds its queue and head buffer full waits in its front
+The queue and the head buffer count only hits not yet taken by the merge;
+hits taken on into the merge-node buffers and the top's stream receiver no
+longer count against them. So a link whose items wait on another link holds
+44 hits (with ``HEAD_DEPTH`` 2) before its next hit waits in its front end. A
+delivered hit that finds its queue and head buffer full waits in its front
 end until a queue slot frees. If the link's next hit is complete before that,
 the waiting hit is dropped and counted, and the new hit waits in its place.
 
@@ -157,8 +165,9 @@ A silent-link timer runs for each enabled link in steps of 16 cycles. It
 restarts at reset, whenever the link delivers an item with a good CRC (a hit
 or a timeout event), and when the link is enabled. A CRC-flagged item does not
 restart it, so a link whose only traffic is timeout events is disabled if one
-of them is lost or corrupted. When it reaches ``SILENT_LIMIT`` steps, the link is
-disabled by hardware: its enable bit clears, its silent flag sets, and its
+of them is lost or corrupted. When a step brings it to ``SILENT_LIMIT`` steps
+or more (also after a write that lowers the limit), the link is disabled by
+hardware: its enable bit clears, its silent flag sets, and its
 silent count increases. The timer steps whether or not the rest of the
 partition is busy. The steps come from a free-running 16-cycle prescaler, so
 the link is disabled between (``SILENT_LIMIT`` - 1) x 16 + 1 and
@@ -233,7 +242,9 @@ Back-pressure and discarding
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The output FIFO holds 256 words in SRAM and up to three more in its bypass
-and prefetch registers, and its level counts the SRAM words. It becomes
+and prefetch registers, and its level counts the SRAM words. With the output
+stage's four (the word on ``out_data`` included) and the framer's word
+register, up to 264 words can stand ahead of a held trailer. It becomes
 congested when it is full, and stays congested until it holds 128 words or
 fewer. A stall counter counts cycles while the FIFO is congested. It clears
 only when the merge waits for a link: in a cycle in which the framer has no
@@ -242,16 +253,17 @@ no item anywhere in the partition (front end, queue, refill or head buffer,
 ``strm_waiting``), or every partition reports that no link holds the merge and
 it holds no item (``strm_closed``). A bubble in the merge tree, with items
 still on their way, does not clear it. Both reports reach the framer two
-cycles after the partition registers them. When the
-counter is at or above ``STALL_BOUND``, discarding starts:
+cycles after the partition registers them. When the FIFO is congested and
+the counter is at or above ``STALL_BOUND``, discarding starts:
 
 * The framer takes one merged item a cycle and keeps its epoch, reference and
   window state up to date, but writes nothing.
 * If a window was open when discarding started, its trailer is held, with the
-  truncated flag set and the count of items written so far.
+  truncated flag set and the count of items written so far (0 if discarding
+  started between the header and its first item).
 * Every discarded item counts one, and every window start passed while
-  discarding counts one discarded window. A timeout event that rule 2 would
-  drop counts as a dropped timeout event instead.
+  discarding counts one discarded window. A timeout event that rule 2 or 3
+  would drop counts as a dropped timeout event instead.
 
 Discarding lasts until the merge waits for a link, as above, so that every
 item older than the link's next item has left. It ends in the cycle after
@@ -270,6 +282,7 @@ Status words
 A status request on link 0 starts a dump of 138 status words: the 33
 registers of each partition (addresses 0x00 to 0x20, partitions 0 to 3), then
 the six top registers. A request during a dump is ignored and not counted.
+A dump ends when its last word is built.
 The request number of the first dump after reset is 1, and a counter clear
 does not reset it. Status words take
 only cycles in which the framer has no word to write, so they never delay a
@@ -281,8 +294,10 @@ the framer has no word to write and the output FIFO has room. Register 0x00
 of partition 0 is read in the third cycle after the request's K word is at
 the link 0 pins, and its word is built in the fourth, because that register
 is always empty when a dump starts. Every further partition register is read
-in the second cycle after the word before it was built, and a word is built
-no earlier than three cycles after the one before. So register 0x01 of
+in the second cycle after the word before it was built. Each partition word
+is built three cycles after the word before it, and each top word one cycle
+after the word before it, or in either case in the cycle in which the word
+before is written into the output FIFO, if that is later. So register 0x01 of
 partition 0 is read in the sixth cycle after the request whatever the output
 does, and later registers wait with the words ahead of them. A top register
 is read in the cycle in which its word is built. A partition register is read
@@ -398,7 +413,10 @@ A write to a partition register (``LINK_OFFSET``, ``LINK_ENABLE`` and
 the link 0 pins: the top presents it to the partitions in the next cycle, and
 they take two more (see the partition ports). A link word at the pins in the
 cycle of the data 3 word, or in either of the two cycles after it, still
-meets the old setting.
+meets the old setting. A write to ``WINDOW_K``, ``STALL_BOUND`` or
+``TIMEOUT_GAP`` takes effect in the first cycle after its data 3 word is at
+the link 0 pins, and a write to ``EPOCH_PRESET`` sets the epoch in the
+second.
 
 ``SILENT_LIMIT`` x 16, ``STALL_BOUND`` and the spread of lag between links
 (how far one link's stamps trail their arrival more than another's) must add

@@ -337,7 +337,7 @@ The output carries one word a cycle, and the margin at the smallest window is
 3.9%. The framer writes a header and trailer pair in two cycles with no
 bubble. Status words and forwarded timeout events use only the free slots
 and do not add to the peak. A full status dump of 138 words takes about
-3,500 cycles at peak and about 140 cycles when the output is otherwise idle.
+3,500 cycles at peak and about 400 cycles when the output is otherwise idle.
 Once the output FIFO holds a backlog, its prefetch lets it deliver one word a
 cycle.
 
