@@ -69,7 +69,7 @@ proc unit_of_name {name} {
 
 # Inserted cells are known by the names that the flow's steps give them.
 set inserted_roles {
-  {^clkbuf_}                                          {clock tree}
+  {^clkbuf_|^clock_balance_}                          {clock tree}
   {^(input|output)\d+$|^scan_out_buffer_}             {port buffers}
   {^(hold|input_hold)\d*$}                            {hold repair}
   {^(rebuffer|split|clone)\d+$}                       {setup repair}
