@@ -294,3 +294,22 @@ $(VIEW_PROBE)/$(1)_$(2).txt: build/$(1)/views/$(1)_$(2).lib build/$(1)/final/$(1
 endef
 $(foreach level,evb_part evb_top,$(foreach corner,slow fast,$(eval $(call view_probe,$(level),$(corner)))))
 view-probe: $(foreach level,evb_part evb_top,$(foreach corner,slow fast,$(VIEW_PROBE)/$(level)_$(corner).txt))
+
+# The top's boundary with its partitions at the slow and fast corners:
+# worst setup and hold by partition and port group, the partitions timed by
+# their views of the corner and the top on its SPEF of the corner
+# (flow/common/boundary_slack.tcl).
+BOUNDARY := build/boundary
+.PHONY: boundary-slack
+# $(1) corner
+define boundary_slack
+$(BOUNDARY)/boundary_$(1).txt: $(TOP)/final/evb_top.odb $(TOP)/final/evb_top_$(1).spef $(ROUTED_VIEWS) \
+  flow/common/boundary_slack.tcl $(TOP_SDC)
+	@mkdir -p $$(@D)
+	@$(TOP_ROUTED_ENV) LEVEL=evb_top VIEW=$(1) SPEF=$(TOP)/final/evb_top_$(1).spef \
+	  $(PNR) flow/common/boundary_slack.tcl > $$@.log 2>&1 || { tail -20 $$@.log; exit 1; }
+	@sed -n '/^boundary /,$$$$p' $$@.log | grep -v '^\[' > $$@
+	@cat $$@
+endef
+$(foreach corner,slow fast,$(eval $(call boundary_slack,$(corner))))
+boundary-slack: $(BOUNDARY)/boundary_slow.txt $(BOUNDARY)/boundary_fast.txt
