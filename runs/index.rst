@@ -55,6 +55,8 @@ Run                            Level    Stage        WNS (ns) TNS (ns) Hold (ns)
 :doc:`r26_release_1_2`         evb_top  sign-off     +0.439   0        +0.069    0        0   292,091
 :doc:`r28_release_1_3_layouts` evb_part GDS          +0.437   0        +0.066    0        0   479,118
 :doc:`r28_release_1_3_layouts` evb_top  GDS          +0.477   0        +0.095    0        0   291,771
+:doc:`r29_views_per_corner`    evb_part sign-off     +0.459   0        +0.043    0        0   479,118
+:doc:`r29_views_per_corner`    evb_top  sign-off     +0.363   0        +0.116    0        0   306,467
 ============================== ======== ============ ======== ======== ========= ======== === ======================
 
 .. toctree::
@@ -88,3 +90,4 @@ Run                            Level    Stage        WNS (ns) TNS (ns) Hold (ns)
    r26_release_1_2
    r27_bench_candidate
    r28_release_1_3_layouts
+   r29_views_per_corner
