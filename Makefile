@@ -22,15 +22,13 @@ $(BUILD):
 	mkdir -p $(BUILD)
 
 # function checks on the RTL: lock, design description, testbench, coverage, mutants
-# The partition's mutant check is left out of this target, which CI runs:
-# sign-off's proof that mutant 17 changes no output took 10.6 to 14.5 s of
-# its fixed 20 s CPU limit on this machine and more than 20 s in three runs
-# in a row on an otherwise idle machine (run r25), and patience does not
-# lengthen it. The partition's figure then falls from 26 to 25 of 30, under the bar,
-# with no change in the design or the bench. make signoff and the release
-# runs keep the check; make bench-part-mutants runs it alone, on one core,
-# where the proof ended in 14.34 s (run r25) while two and four cores cut it
-# off.
+# The partition's mutant check is left out of this target, which CI runs.
+# Its figure turns on sign-off's proof that mutant 17 changes no output:
+# that proof ended equivalent in 10.6 to 14.7 s on one core in runs r25 to
+# r27, was cut off beside other work, and in run r29 stopped after 0.43 s
+# at 8 timeframes, which leaves the partition at 25 of 30, under the bar
+# (signoff/pending). make signoff and the release runs keep the check on
+# one core; make bench-part-mutants runs it alone.
 BENCH_JOBS ?= 4
 PART_MUTANT_JOBS ?= 1
 .PHONY: bench bench-part-mutants

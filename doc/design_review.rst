@@ -341,4 +341,7 @@ table. :doc:`plan` (Spare cells) and :doc:`release` hold the fixes.
        release's own ``--record`` output. The bars and the hand-off run
        from the record commit on the same build after the rebuild check
        passes there.
-     - the release run of 1.3 (not yet run)
+     - the release run of 1.3, not yet run: run r29's whole runs wrote
+       ``runs/signoff.csv`` with ``--record`` (commit 105524c, records
+       only), but the partition's failed on its mutant bar, and the bars
+       were not run

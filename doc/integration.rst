@@ -72,10 +72,12 @@ Clock
 
 ``clk`` enters on Metal2 at the north edge, x = 1,393.44 um. One tree
 drives the top's registers and the clock pins of the four partitions, whose
-own trees were balanced into it. The insertion delay from the ``clk`` pin to
-the registers of both levels (SRAMs left out) was measured in the
-hand-off's flat timing of the release run r25 (the same figures as r23,
-whose top tree is balanced to the partitions). Each register's
+own trees were balanced into it: the top's tree is built to the
+partitions' insertion delay, and three buffers in front of each partition's
+clock pin bring the partitions' latest registers to the mean of the top's.
+The insertion delay from the ``clk`` pin to the registers of both levels
+(SRAMs left out) was measured in the hand-off's flat timing of run r29.
+Each register's
 arrival is taken midway between the early and late arrival that the 5%
 derates split, and the table gives the earliest early and the latest late
 arrival.
@@ -83,17 +85,19 @@ arrival.
 ======== ============ ========== ========= =========
 Corner   Registers    Earliest   Mean      Latest
 ======== ============ ========== ========= =========
-slow     19,559       2.042 ns   2.247 ns  2.556 ns
-typ      19,559       1.271 ns   1.416 ns  1.557 ns
-fast     19,559       0.825 ns   0.941 ns  1.035 ns
+slow     19,559       2.819 ns   3.168 ns  3.474 ns
+typ      19,559       1.773 ns   1.999 ns  2.194 ns
+fast     19,559       1.140 ns   1.327 ns  1.486 ns
 ======== ============ ========== ========= =========
 
 The Liberty views model the tree with ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs on ``clk``. Port register skew across both
-levels is 0.242 ns at the slow corner and 0.080 ns at the fast one, against
-a 0.6 ns target. The top's registers and the partitions' have the same mean
-arrival at the slow corner (2.276 ns and 2.242 ns), and most of the skew is
-the spread of the top's own registers.
+levels is 0.237 ns at the slow corner and 0.172 ns at the fast one in the
+hand-off's flat timing (0.231 and 0.157 ns on sign-off's extraction),
+against a 0.6 ns target. The top's registers and the partitions' have
+nearly the same mean arrival at the slow corner (3.189 ns and 3.150 to
+3.180 ns), and most of the skew is the spread of the top's own registers
+(run r29).
 
 Port timing
 -----------
@@ -101,9 +105,9 @@ Port timing
 The block was closed to these limits at its pins. Every delay counts from
 the mean clock arrival at the block's registers, so a chip-level path sees
 the block's insertion delay on top of it. The hand-off SDC gives the same
-limits from the clock edge at ``clk``, with the top's mean arrival of 2.277
-ns (slow) added to the max delays and 0.923 ns (fast) to the min delays, or
-taken off for outputs (run r25).
+limits from the clock edge at ``clk``, with the top's mean arrival of 3.189
+ns (slow) added to the max delays and 1.344 ns (fast) to the min delays, or
+taken off for outputs (run r29).
 
 ============================================ ==== ============ ============
 Ports                                        Dir  Max (ns)     Min (ns)
@@ -178,8 +182,8 @@ along the north core edge starts 18.3 um in from the west edge and is fed at
 its east end only). No bump, pad or chip strap over the block is needed.
 
 The static IR-drop figures assume exactly this connection: 0.31% in the top
-and 0.03% in the partition, 0.35% together (VSS) against a budget of 3%
-(``make check-ir``, run r25), with the partitions fed from the top's grid at
+and 0.03% in the partition, 0.36% together (VSS) against a budget of 3%
+(``make check-ir``, run r29), with the partitions fed from the top's grid at
 their TopMetal1 pins. The plan
 (Supply connection) gives the derivation, and the sign-off configuration of
 the top lists the same points as its supply sources.
@@ -272,13 +276,15 @@ and ``evb_part/evb_part_CORNER.spef`` once for each copy:
 The written SDC sources nothing and names no register, so it also serves
 with the Liberty views. Its delays count from the mean arrival at the top's
 own registers. Flat timing counts from the mean over both levels, which is
-0.03 ns earlier at the slow corner (2.247 ns against 2.277 ns, run r25).
+0.02 ns earlier at the slow corner (3.168 ns against 3.189 ns, run r29).
 
 Open items
 ----------
 
-Release 1.1 has no open item that changes these views. Both levels are
-``SIGNOFF PASS`` in its release run r25. The slow and fast SPEF are the nominal extraction
-scaled on capacitance, and the top's release DRC leaves out the kit's extra
-rules, which the partition's own run checks. The release notes list the
-rest.
+These views are those of the layouts of commit 5cda163 (run r29), which
+are not signed off: the partition's whole run fails on its mutant bar,
+where sign-off's proof of one mutant stops early, and the top's follows it;
+no timing, layout or power check failed. The slow and fast SPEF are the
+nominal extraction scaled on capacitance, and the top's release DRC leaves
+out the kit's extra rules, which the partition's own run checks. The
+release notes list the rest.

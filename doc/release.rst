@@ -4,8 +4,8 @@ Release notes
 Release 1.3 (in preparation)
 ----------------------------
 
-Release 1.3 is not yet signed off. Its candidate layouts (run r28,
-:doc:`../runs/r28_release_1_3_layouts`) keep the RTL, testbench outcome,
+Release 1.3 is not signed off. Its layouts (commit 5cda163, run r29,
+:doc:`../runs/r29_views_per_corner`) keep the RTL, testbench outcome,
 function, outlines, pins and targets of 1.1 and 1.2 and change base
 layers, so 1.3 is a new base release with new checksums:
 
@@ -13,21 +13,32 @@ layers, so 1.3 is a new base release with new checksums:
   delay cell, an antenna diode and a tie cell, no flop) along all four
   edge strips of the top, so that every standard cell of the top lies
   within 150 um of a complete cluster (140.4 um, against 828.5 um in 1.2),
-  at 2.86% of the top's other cells;
+  at 2.71% of the top's other cells;
 * the partition's tree stage takes its clusters out of the incremental
   placement and frees them for the tree, which brings the tree back to
-  1.1's size (sign-off power 7.18 mW, against 8.84 in 1.2 and 7.57 in 1.1;
-  workload power 48.19 mW, idle 6.71 mW);
+  1.1's size (sign-off power 7.18 mW, against 8.84 in 1.2 and 7.57 in 1.1);
 * the layout database keeps the kit LEF's via resistance, and the top's
-  ECO repairs hold up to 0.08 ns, so the hand-off's flat hold at the fast
-  corner is +0.044 ns (+0.003 ns in 1.2);
+  ECO repairs hold up to 0.08 ns;
+* the timing views of both levels are written on each corner's own
+  parasitics (the slow and fast views of 1.2 rested on the nominal
+  extraction, so the partition's slow view was 0.069 ns early in its
+  clock insertion, and the top's tree was balanced to it);
+* the top's ECO balances the partitions' clock pins to the top's
+  registers on the extracted wires (12 buffers), which brings the flat port
+  register skew to 0.231 ns at the slow corner (0.428 in 1.2) and the
+  hand-off's flat hold at the fast corner to +0.044 ns (+0.003 in 1.2);
 * the bench in ``tb/`` is run r27's candidate.
 
-The spares' cost against 1.1 in r28: spare area 9,513 um2 in the partition
-(2.03%) and 8,099 um2 at the top (2.86%); workload power 48.19 mW against
-1.1's 49.82 mW, idle power 6.71 against 7.19 mW. Still open: the flat port
-register skew at the slow corner, 0.315 ns against the release's 0.25 ns,
-and the release run itself.
+Cost against 1.1 in r29: spare area 9,513 um2 in the partition (2.03%) and
+8,099 um2 at the top (2.71%); the top's standard-cell area 306,467 um2
+(281,816 in 1.1), about 700 cells of it hold buffers; workload power 49.59
+mW against 1.1's 49.82 mW, idle power 7.14 against 7.19 mW (14.4%).
+
+What holds it back: the partition's whole run fails on its mutant bar (25
+of 30), because sign-off's proof that mutant 17 changes no output now stops
+after 0.43 s at 8 timeframes where it proved it in runs r25 to r27, and the
+top's ``levels`` check follows the partition. Both stand in
+``signoff/pending``. The release bars have not run on these layouts.
 
 Release 1.2
 -----------
