@@ -79,8 +79,36 @@ eqcheck-base-top: $(TOP_SYNTH)/evb_top.v $(BASE_RTL)/designs/evb_top.json
 	  -blackbox evb_part -work $(BUILD)/eqcheck/evb_top_base -scan 1 -race hold -threads $(TOOL_THREADS) -cores $(TOOL_CORES) -wall $(EQ_WALL_S) \
 	  -- $(call base_files,evb_top)
 
+# A sign-off mutant of the partition, written out as an RTL edit
+# (verif/mutant_edits.tsv), against the synthesized netlist of the RTL as it
+# is: the own check that stands in where sign-off's proof that a mutant
+# changes no output ends undecided. As for the earlier release, scan_en is
+# held at 0 and the reset edge settles (-race hold). Mutant 22 changes an
+# output, and eqcheck-mutant-part-bad passes only on its NOT-EQUIVALENT.
+MUTANT ?= 17
+MUTANT_RTL = $(BUILD)/mutant_rtl/$(MUTANT)
+
+.PHONY: eqcheck-mutant-part eqcheck-mutant-part-bad
+eqcheck-mutant-part: $(PART_SYNTH)/evb_part.v verif/mutant_rtl.py verif/mutant_edits.tsv
+	python3 verif/mutant_rtl.py --mutant $(MUTANT) --design designs/evb_part.json --out $(MUTANT_RTL)
+	tclsh tools/eqcheck.tcl -top evb_part -netlist $(PART_SYNTH)/evb_part.v -hints $(PART_SYNTH)/hints \
+	  -work $(BUILD)/eqcheck/evb_part_mutant_$(MUTANT) -scan 1 -race hold -threads $(TOOL_THREADS) -cores $(TOOL_CORES) \
+	  -wall $(EQ_WALL_S) -- $$(cat $(MUTANT_RTL)/files.txt)
+
+eqcheck-mutant-part-bad: $(PART_SYNTH)/evb_part.v
+	@mkdir -p $(BUILD)/eqcheck
+	@$(MAKE) --no-print-directory eqcheck-mutant-part MUTANT=22 > $(BUILD)/eqcheck/mutant_22.log 2>&1; \
+	status=$$?; grep -E 'Verdict:' $(BUILD)/eqcheck/mutant_22.log | sed 's/^.*Verdict:/Verdict:/' | cut -c1-60; \
+	if [ $$status != 0 ] && grep -q 'Verdict: NOT-EQUIVALENT' $(BUILD)/eqcheck/mutant_22.log; then \
+	  echo "PASS the proof fails on mutant 22, which changes an output"; \
+	else \
+	  echo "FAIL the proof did not find mutant 22 changing an output (exit $$status)"; exit 1; \
+	fi
+
 # tool-neutral name used by the top Makefile and CI
-.PHONY: equiv-part equiv-base-part equiv-base-top
+.PHONY: equiv-part equiv-base-part equiv-base-top equiv-mutant-part equiv-mutant-part-bad
 equiv-part: eqcheck-part
 equiv-base-part: eqcheck-base-part
 equiv-base-top: eqcheck-base-top
+equiv-mutant-part: eqcheck-mutant-part
+equiv-mutant-part-bad: eqcheck-mutant-part-bad
