@@ -416,6 +416,20 @@ caught 26 of 30. The item is in ``signoff/pending`` with a reason that
 starts with 'tool:'; a whole run reads that list at its start, so this
 run's verdict stays FAIL.
 
+The project's own proof stands in for it (commits 5f25ec1 and fd3e13a):
+``make equiv-mutant-part`` writes the RTL with mutant 17 applied as a text
+edit (``verif/mutant_edits.tsv``) and proves the synthesized partition of
+5cda163's RTL equal to it, with the scan enable held at 0 and from a
+reset, as the equivalence with release 1.0 is proved. Run on a clone of
+the same inputs::
+
+    Verdict: EQUIVALENT (exit 0)          mutant 17, 185 s
+    Verdict: NOT-EQUIVALENT (exit 1)      mutant 22 (make equiv-mutant-part-bad)
+    PASS the proof fails on mutant 22, which changes an output
+
+Mutant 22 holds the same term at 0; its difference reaches an SRAM clock
+pin through the partition's core clock gate.
+
 Top, 29 passed::
 
     PASS  slack        45 of 45 items passed, 788 s
