@@ -38,7 +38,9 @@ What holds it back: the partition's whole run fails on its mutant bar (25
 of 30), because sign-off's proof that mutant 17 changes no output now stops
 after 0.43 s at 8 timeframes where it proved it in runs r25 to r27, and the
 top's ``levels`` check follows the partition. Both stand in
-``signoff/pending``. The release bars have not run on these layouts.
+``signoff/pending``; the project's own proof that mutant 17 changes no
+output (``make equiv-mutant-part``) passes. The release bars have not run
+on these layouts.
 
 Release 1.2
 -----------
