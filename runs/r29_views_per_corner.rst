@@ -520,6 +520,14 @@ stand ahead of a held trailer, a trailer held between a header and its
 first item, and a late timeout event while discarding are now stated. No
 test or run was made for them.
 
+CI
+--
+
+``.ci/run`` on a clean clone of b34352c with an empty HOME::
+
+    ci: make ci exit 0 after 1077 s
+    ci: 1 passed, 0 failed
+
 Not run and open
 ----------------
 
