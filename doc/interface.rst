@@ -152,9 +152,24 @@ Full queues
 
 The queue and the head buffer count only hits not yet taken by the merge;
 hits taken on into the merge-node buffers and the top's stream receiver no
-longer count against them. So a link whose items wait on another link holds
-44 hits (with ``HEAD_DEPTH`` 2) before its next hit waits in its front end. A
-delivered hit that finds its queue and head buffer full waits in its front
+longer count against them. So while a link's items wait on one other link
+and no third link holds the merge, it holds 32 + ``HEAD_DEPTH`` hits, two
+more for each merge node that its items pass below the node where the two
+links meet, and four more in the top's stream receiver when the links are in
+different partitions, before its next hit waits in its front end. With
+``HEAD_DEPTH`` 2:
+
+==================================================================== =========
+The two links                                                        Hits held
+==================================================================== =========
+local links 2i and 2i+1 of one partition                             34
+both in local links 0-3, or both in 4-7, of one partition, otherwise 36
+one in local links 0-3 and one in 4-7 of one partition               38
+in partitions 0 and 1, or in partitions 2 and 3                      44
+one in partition 0 or 1 and one in partition 2 or 3                  46
+==================================================================== =========
+
+A delivered hit that finds its queue and head buffer full waits in its front
 end until a queue slot frees. If the link's next hit is complete before that,
 the waiting hit is dropped and counted, and the new hit waits in its place.
 
