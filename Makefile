@@ -25,10 +25,10 @@ $(BUILD):
 # The partition's mutant check is left out of this target, which CI runs.
 # Its figure turns on sign-off's proof that mutant 17 changes no output:
 # that proof ended equivalent in 10.6 to 14.7 s on one core in runs r25 to
-# r27, was cut off beside other work, and in run r29 stopped after 0.43 s
-# at 8 timeframes, which leaves the partition at 25 of 30, under the bar
-# (signoff/pending). make signoff and the release runs keep the check on
-# one core; make bench-part-mutants runs it alone.
+# r27 and r30, was cut off beside other work, and in run r29 stopped after
+# 0.43 s at 8 timeframes on the same inputs, which leaves the partition at
+# 25 of 30, under the bar. make signoff and the release runs keep the check
+# on one core; make bench-part-mutants runs it alone.
 BENCH_JOBS ?= 4
 PART_MUTANT_JOBS ?= 1
 .PHONY: bench bench-part-mutants
