@@ -57,6 +57,8 @@ Run                            Level    Stage        WNS (ns) TNS (ns) Hold (ns)
 :doc:`r28_release_1_3_layouts` evb_top  GDS          +0.477   0        +0.095    0        0   291,771
 :doc:`r29_views_per_corner`    evb_part sign-off     +0.459   0        +0.043    0        0   479,118
 :doc:`r29_views_per_corner`    evb_top  sign-off     +0.363   0        +0.116    0        0   306,467
+:doc:`r30_signoff_pass`        evb_part sign-off     +0.459   0        +0.043    0        0   479,118
+:doc:`r30_signoff_pass`        evb_top  sign-off     +0.363   0        +0.116    0        0   306,467
 ============================== ======== ============ ======== ======== ========= ======== === ======================
 
 .. toctree::
@@ -91,3 +93,4 @@ Run                            Level    Stage        WNS (ns) TNS (ns) Hold (ns)
    r27_bench_candidate
    r28_release_1_3_layouts
    r29_views_per_corner
+   r30_signoff_pass
