@@ -341,7 +341,10 @@ table. :doc:`plan` (Spare cells) and :doc:`release` hold the fixes.
        release's own ``--record`` output. The bars and the hand-off run
        from the record commit on the same build after the rebuild check
        passes there.
-     - the release run of 1.3, not yet run: run r29's whole runs wrote
-       ``runs/signoff.csv`` with ``--record`` (commit 105524c, records
-       only), but the partition's failed on its mutant bar, and the bars
-       were not run
+     - the release run of 1.3 (r30): a clean checkout of 9bfe741, whose
+       ``runs/signoff.csv`` is the ``--record`` output of r29 (commit
+       105524c, records only), rebuilt the layouts of 5cda163 equal to
+       the checksums; the whole runs (``--record`` wrote the same figures)
+       and then the release bars ran on that build: partition ``SIGNOFF
+       PASS`` (30 passed), top ``SIGNOFF PASS`` (31
+       passed); ``make handoff`` passed on the same build

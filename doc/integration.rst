@@ -281,10 +281,8 @@ own registers. Flat timing counts from the mean over both levels, which is
 Open items
 ----------
 
-These views are those of the layouts of commit 5cda163 (run r29), which
-are not signed off: the partition's whole run fails on its mutant bar,
-where sign-off's proof of one mutant stops early, and the top's follows it;
-no timing, layout or power check failed. The slow and fast SPEF are the
+These views are those of the layouts of commit 5cda163 (release 1.3),
+signed off at both levels in run r30. The slow and fast SPEF are the
 nominal extraction scaled on capacitance, and the top's release DRC leaves
 out the kit's extra rules, which the partition's own run checks. The
 release notes list the rest.

@@ -1,11 +1,12 @@
 Release notes
 =============
 
-Release 1.3 (in preparation)
-----------------------------
+Release 1.3
+-----------
 
-Release 1.3 is not signed off. Its layouts (commit 5cda163, run r29,
-:doc:`../runs/r29_views_per_corner`) keep the RTL, testbench outcome,
+Release 1.3 is signed off at both levels in run r30
+(:doc:`../runs/r30_signoff_pass`). Its layouts (commit 5cda163, made in
+run r29, :doc:`../runs/r29_views_per_corner`) keep the RTL, testbench outcome,
 function, outlines, pins and targets of 1.1 and 1.2 and change base
 layers, so 1.3 is a new base release with new checksums:
 
@@ -34,13 +35,25 @@ Cost against 1.1 in r29: spare area 9,513 um2 in the partition (2.03%) and
 (281,816 in 1.1), about 700 cells of it hold buffers; workload power 49.59
 mW against 1.1's 49.82 mW, idle power 7.14 against 7.19 mW (14.4%).
 
-What holds it back: the partition's whole run fails on its mutant bar (25
-of 30), because sign-off's proof that mutant 17 changes no output now stops
-after 0.43 s at 8 timeframes where it proved it in runs r25 to r27, and the
-top's ``levels`` check follows the partition. Both stand in
-``signoff/pending``; the project's own proof that mutant 17 changes no
-output (``make equiv-mutant-part``) passes. The release bars have not run
-on these layouts.
+Sign-off (r30): a clean checkout of commit 9bfe741, which changes no
+layout input of 5cda163, with an empty build folder, rebuilt both layouts
+equal to the checksums and ran ``make signoff``: ``SIGNOFF PASS`` at
+``evb_part`` (28 checks passed, on one core, mutant 17 proved equivalent
+in 11.09 s) and at ``evb_top`` (29 passed), and every project check
+passed. On the same build ``make handoff`` passed and the release bars
+gave ``SIGNOFF PASS`` at ``evb_part`` (30 passed, mutant 17 proved in 9.03
+s) and ``SIGNOFF PASS`` (31 passed) at ``evb_top``. In r29 the same proof had
+stopped after 0.43 s, undecided, on the same inputs (Known weaknesses).
+
+Rebuild: the partition's sign-off runs on one core, with nothing else on
+the machine::
+
+    git worktree add ../agusan-evb-1.3 9bfe741
+    cd ../agusan-evb-1.3
+    make signoff SIGNOFF_FLAGS="--record -j 4"     # starts with make layout-rebuild-check
+    signoff run signoff/evb_part.toml --release -j 1 --out build/signoff_release/evb_part
+    make handoff
+    signoff run signoff/evb_top.toml --release -j 4 --out build/signoff_release/evb_top
 
 Release 1.2
 -----------
@@ -240,10 +253,15 @@ Known weaknesses
 * Its 160-cycle bound is a margin over this design's 58 cycles, since the
   interface gives no refill latency.
 * Sign-off's proof of partition mutant 17 took 10.6 to 14.5 s of its 20 s
-  CPU limit in r25's passing runs, and more than 20 s on a loaded machine
-  (r21, r23) and in three runs on an otherwise idle one (r25); ``patience``
-  does not lengthen it. The partition then falls to 25 of 30, under the
-  bar. ``make ci`` leaves the partition's mutant check out for that reason.
+  CPU limit in r25's passing runs (9.03 to 12.06 s in r30), and more than
+  20 s on a loaded machine (r21, r23) and in three runs on an otherwise
+  idle one (r25); ``patience`` does not lengthen it. In both runs of r29 it
+  stopped after 0.43 s, undecided at 8 timeframes, on the inputs that r30
+  proved, for a cause not found. The partition then falls to 25 of 30,
+  under the bar. ``make ci`` leaves the partition's mutant check out for
+  that reason.
+* The top's control mutant 97 survived in r29 (18 of 20) and was set aside
+  by rule and redrawn in r30 (19 of 20) on the same RTL and bench.
 * The bench's stimulus depends on the simulator's order of evaluating a
   function's arguments (``random_hit``), and in the project simulator's
   order the ``stall`` run fails the reference model's discarding-start
